@@ -1,0 +1,672 @@
+Zaffre-RDA specification
+========================
+
+Zaffre-RDA is the repeater-defect accumulator of the reticle inspector's
+defect-processing ASIC. It takes detections from the swath-merge block on two
+96-bit valid/ready lanes, folds each one into a hashed table of defect entries
+held in SRAM, and reports every entry that is confirmed as a repeater on a
+64-bit AXI4-Stream port in its own clock domain. A defect that prints on every
+die lands in the same table entry once the die origin is subtracted, so the
+table counts the dies on which each defect was seen.
+
+The block is one flat level, ``zaffre_rda``. It is closed on IHP SG13G2 at
+115 MHz (8.70 ns), and the frozen database is then raised to 120 MHz
+(8.33 ns) by timing ECO. The RTL is pipelined for 8.33 ns from the start,
+because no flop may be added after freeze.
+
+The ports and registers are listed in the interface description
+(*Zaffre-RDA interface*). This document gives the function, the formats, the
+pipeline, the floorplan and the clocking.
+
+Normal operation
+----------------
+
+After reset the block clears its table, which takes 512 cycles, and then
+raises ``det0_ready`` and ``det1_ready``. Each lane carries three kinds of
+record: detections, configuration packets and flushes.
+
+A detection is folded into the table as follows.
+
+1. The ingress of its lane subtracts the origin of the record's die from its
+   position, which gives design coordinates, and divides them into bins.
+   Bins are grouped into cells of 4 x 4 bins.
+2. A hash of the cell coordinates and the seed picks a bank and a bucket.
+   The crossbar steers the record to the bank's queue.
+3. The bank reads the bucket. If the bucket is empty, the record becomes a
+   new entry. If the bucket holds an entry of the same cell whose box
+   overlaps the record's box within the tolerance, the record is merged into
+   it: the boxes are united, the die bitmaps are ORed and the peak is the
+   larger of the two. Otherwise the record is sent to the overflow pool,
+   which walks the bucket's chain of pool entries in the same way and, when
+   no entry matches, inserts a new entry at the head of the chain.
+4. An entry that has been seen on two dies is a candidate. A candidate is
+   confirmed as a repeater when its die count reaches ``DIE_THRESHOLD``, or
+   when its peak is greater than ``PEAK_THRESHOLD``. The merge that confirms
+   an entry sends one report word to the report FIFO, and no later merge
+   into that entry reports it again.
+
+Configuration packets write shadow registers, which take effect at the next
+table clear. A flush drains the block, clears the table, writes a summary
+word with the number of dropped records, copies the shadow registers to the
+live ones and opens the lanes again.
+
+Each bank takes one record per cycle, so the block sustains two detections per
+cycle when the two lanes hit different banks, and one per cycle when both hit
+one bucket. A detection that meets no collision and no chaining has its bucket
+written by the macros' write port 9 cycles after its handshake at the pin,
+within the specification's limit of 12 cycles.
+
+Records and entries
+-------------------
+
+Input records
+~~~~~~~~~~~~~
+
+Bits 95:94 of a record give its kind. Reserved bits are ignored.
+
+.. table:: Record kinds
+
+   ====  ===============  ==========================================
+   kind  name             action
+   ====  ===============  ==========================================
+   00    detection        folded into the table
+   01    configuration    writes one shadow register
+   10    flush            drains, clears and reports, see `Flush`_
+   11    reserved         accepted and discarded
+   ====  ===============  ==========================================
+
+.. table:: Detection record (kind 00)
+
+   =======  ========  =====================================================
+   bits     field     meaning
+   =======  ========  =====================================================
+   95:94    kind      ``00``
+   93:90    die       die index, selects one of 16 origins
+   89:70    x         position in pixels, unsigned
+   69:50    y         position in pixels, unsigned
+   49:42    width     box width in pixels, the box spans x to x + width
+   41:34    height    box height in pixels, the box spans y to y + height
+   33:22    peak      peak signal, unsigned
+   21:18    class     defect class, not stored
+   17:0     reserved
+   =======  ========  =====================================================
+
+.. table:: Configuration record (kind 01)
+
+   =======  ========  =====================================================
+   bits     field     meaning
+   =======  ========  =====================================================
+   95:94    kind      ``01``
+   93:88    address   register address, see the interface description
+   87:40    reserved
+   39:0     data      register value, right-aligned
+   =======  ========  =====================================================
+
+A flush record (kind 10) carries no other field.
+
+Binning and cells
+~~~~~~~~~~~~~~~~~
+
+The design coordinate is the position less the die's live origin, modulo
+2\ :sup:`20`. A position below its die's origin therefore wraps to a large
+coordinate and is binned as such. With the live bin shift ``S`` (0 to 7) a
+bin is 2\ :sup:`S+5` pixels wide, in both axes.
+
+For each axis, with ``d`` the design coordinate and ``w`` the box size:
+
+* ``bin = d >> (S + 5)``, at most 15 bits
+* ``last = (d + w) >> (S + 5)``, the sum taken on 21 bits
+* ``low = bin[1:0]``, the box's first bin within its cell
+* ``ext = min(last - bin, 3)``, the box covers bins ``low`` to ``low + ext``
+* ``cell = bin[14:2]``, 13 bits
+
+The extent is clipped to 4 bins at ingress. Boxes that start in one cell
+therefore end by cell-relative bin 6, and the union of any two of them fits
+the 3-bit extent of an entry. A box is anchored at the cell of its first bin,
+so a defect whose detections start on both sides of a cell edge is counted in
+two entries.
+
+Hash and inverse
+~~~~~~~~~~~~~~~~
+
+The 26 cell bits ``c = {cy[12:0], cx[12:0]}`` are split into a 17-bit key
+and 9 index bits:
+
+* ``key = {cy[12:4], cx[12:5]}``
+* ``index = {cy[3:0], cx[4:0]}``
+
+With the live 16-bit seed:
+
+* ``mix = key[8:0] ^ {1'b0, key[16:9]} ^ seed[8:0]``
+* ``bucket = index ^ mix``
+* ``fold = c[7:0] ^ c[15:8] ^ c[23:16] ^ {6'b0, c[25:24]} ^ seed[15:8]``
+* ``bank = fold mod BANK_COUNT``
+
+For a fixed key, ``bucket`` is a bijection of ``index``, so the key stored in
+an entry and the bucket that holds it, or that heads its chain, give the cell
+back exactly: ``index = bucket ^ mix``. Two cells never share an entry while
+the seed is unchanged. The seed, bin shift and origins change only at a table
+clear (DR-6).
+
+Table entry
+~~~~~~~~~~~
+
+Bucket and pool entries have one 64-bit layout. Bits 63:32 are held by the
+upper macro of a pair and bits 31:0 by the lower one.
+
+.. table:: Entry
+
+   =======  ===========  ===================================================
+   bits     field        meaning
+   =======  ===========  ===================================================
+   63:62    state        00 empty, 01 seen on one die, 10 candidate,
+                         11 confirmed
+   61       link_valid   the entry heads a chain in the pool
+   60:52    link         pool index of the chain's head
+   51:36    dies         die bitmap, bit ``n`` for die ``n``
+   35:28    peak         largest peak, saturated to 8 bits
+   27:11    key          cell key
+   10:9     low_x        first bin in x within the cell
+   8:7      low_y        first bin in y within the cell
+   6:4      ext_x        extent in x, in bins
+   3:1      ext_y        extent in y, in bins
+   0        spare        written 0
+   =======  ===========  ===================================================
+
+An entry is empty exactly when its die bitmap is zero. The state field is
+recomputed from the die bitmap, the peak and the live thresholds on every
+write and is never read by the merge loop. A record's peak is saturated as
+``peak > 255 ? 255 : peak``.
+
+Merge rules
+~~~~~~~~~~~
+
+Two boxes overlap within the tolerance ``T`` (0 to 3 bins) when, on both
+axes, ``a.low <= b.low + b.ext + T`` and ``b.low <= a.low + a.ext + T``.
+A record matches an entry when the entry is not empty, has the record's key
+and overlaps the record's box within ``T``.
+
+A record is folded into the first matching entry in chain order, starting at
+the bucket and following the links. The merged entry has:
+
+* ``low = min(a.low, b.low)`` and ``ext = max(a.low + a.ext, b.low + b.ext) - low`` on each axis
+* ``dies = a.dies | b.dies`` and ``peak = max(a.peak, b.peak)``
+* the link and key of the entry
+
+With no match, an empty bucket takes the record as a new entry. Otherwise a
+new pool entry is written with the record, a link to the chain's old head,
+and state 01, and the bucket's link is set to the new entry. When the free
+list is empty the record is dropped and counted.
+
+Merging never joins two entries, even when their boxes have grown to overlap.
+A record that matches several entries merges into the first.
+
+Confirmation and reports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``n`` the number of dies in the bitmap, an entry is confirmed when
+``n >= 2`` and either ``n >= max(DIE_THRESHOLD, 2)`` or
+``peak > PEAK_THRESHOLD``. Because the bitmap and the peak never decrease,
+confirmation is permanent. A merge reports the entry when the result is
+confirmed and the entry it was merged from was not (DR-1), so every repeater
+is reported exactly once between two table clears. A new entry has one die
+and is never confirmed.
+
+.. table:: Report word, ``rpt_tlast`` low
+
+   =======  ===========  ===================================================
+   bits     field        meaning
+   =======  ===========  ===================================================
+   63       by_peak      the peak is over ``PEAK_THRESHOLD``
+   62       by_count     the die count has reached its threshold
+   61:49    cell_y       cell coordinate ``cy``
+   48:36    cell_x       cell coordinate ``cx``
+   35:20    dies         die bitmap after the merge
+   19:12    peak         peak after the merge
+   11:2     box          ``{low_x, low_y, ext_x, ext_y}`` after the merge
+   1:0      reserved     0
+   =======  ===========  ===================================================
+
+.. table:: Summary word, ``rpt_tlast`` high
+
+   =======  ===========  ===================================================
+   bits     field        meaning
+   =======  ===========  ===================================================
+   63:16    reserved     0
+   15:0     dropped      records dropped since the last clear, saturating
+   =======  ===========  ===================================================
+
+Bits 63:62 of a report word are never both zero, so the FIFO stores 64 bits
+and ``rpt_tlast`` is decoded from them on the read side.
+
+Order
+-----
+
+Records that hit one bank are merged in the order in which they were accepted
+at the pins. Of two records accepted on one edge, the lane 0 record is
+first. The crossbar keeps this order although each lane has its own buffer: a
+lane's head waits while the other lane's buffer holds an older record for the
+same bank. Records for different banks are independent, and reports of
+different entries leave in any order. With these rules the reports, the
+contents of each report word and the summary counts follow from the
+sequence of accepted records alone, except the choice of which records are
+dropped when records of several banks compete for the last free pool
+entries.
+
+Pipeline
+--------
+
+.. table:: Uncontended detection
+
+   =====  ==================================================================
+   cycle  stage
+   =====  ==================================================================
+   0      handshake into the pin register
+   1      decode, origin select by die index, subtraction
+   2      binning, cell coordinates and box extents
+   3      hash, bucket and bank select
+   4      crossbar into the bank's transport register
+   5      bank queue at the bank's channel
+   6      read issued, address registered at both macros
+   7      read data registered from ``A_DOUT``
+   8      merge, result registered
+   9      write sampled by port B of both macros, confirmation decided
+   =====  ==================================================================
+
+Bank
+~~~~
+
+Each bank holds 512 buckets in two RM_IHPSG13_2P_512x32 macros, read on port
+A and written on port B. The merge loop runs from the merge result register
+through the bypass select, the overlap test and the union back to the same
+register, so a record that hits the bucket of the record ahead of it merges
+in the next cycle.
+
+The macros define no result for a read and a write of one address on the same
+edge, and a write sampled after the read's edge is not seen by it. A record
+whose read was issued at edge ``t`` merges between edges ``t+1`` and ``t+2``.
+The writes that its read cannot see are those sampled at edges ``t`` to
+``t+2``, which come from the three newest merge results. The merge stage
+therefore takes the newest of the merge result register and its two delayed
+copies that holds the same bucket, else the registered read data. The bucket
+equality flags are compared one stage early and registered, so the loop holds
+only the select, the compare and the union. The history is kept by cycle,
+with empty slots, so it also ages out across a table clear.
+
+The confirmation test is outside the loop. It compares the registered merge
+result with the registered source that the bypass selected, and a report is
+sent when the result is confirmed and the source was not. The state field of
+the written entry is computed in the same stage from the result.
+
+A bank issues a record only while it holds a pool credit and a report credit,
+so a full pool queue or a full report FIFO stalls the bank queue and never the
+merge loop. Both credits are taken at issue. The report credit comes back at
+the write stage when no report is sent, else when the report multiplexer
+takes the report. The pool credit comes back at the write stage when the
+record is not sent to the pool, else from the pool (see `Overflow pool`_).
+Each bank has 4 credits of each kind, which sustain one record per cycle.
+
+Link updates from the pool enter the bank pipeline as operations of their own,
+ahead of queued records. They are read, bypassed and written like records,
+set the bucket's link, and send an acknowledgement to the pool on the bank's
+ordered request channel.
+
+Overflow pool
+~~~~~~~~~~~~~
+
+The pool holds 512 entries in two RM_IHPSG13_2P_512x32 macros and its free
+list in one RM_IHPSG13_1P_512x16 macro. An arbiter takes requests and
+acknowledgements from the banks' queues in round-robin order. There is one
+chain walker, so the pool serves one request at a time, in the order in which
+each bank sent its requests.
+
+A request carries the record, the bucket and the bucket's link as the bank
+read it. The link can be older than the chain, when the record left the bank
+before a link update from an earlier allocation had merged. The pool therefore
+keeps a table of chains whose newest link has not yet reached the bank, keyed
+by bank and bucket, with the newest link of each. A request starts its walk at
+the table's link when its chain is listed, else at its own link (DR-2).
+
+* A walk reads one entry a hop and spends two cycles a hop, since the pool's
+  read data is registered like a bank's. A hop's read that may not see a
+  recent write takes the newest of the three newest pool results for that
+  entry, as in a bank.
+* A matching entry is merged, written back and, when newly confirmed,
+  reported.
+* At the end of the chain a new entry is taken from the free list, written
+  with a link to the old head, and a link update is sent to the bank. The
+  table entry for the chain is made or given the new link.
+* With the free list empty, the record is dropped and counted.
+
+The bank acknowledges each link update, returning its link, on its request
+channel, where every request that carries an older link is ahead of it. The
+pool retires the table entry when it takes an acknowledgement whose link equals
+the entry's newest link. An acknowledgement for an older link leaves the entry
+in place (DR-15).
+
+A request's pool credit returns to its bank when the request ends without
+allocating, and otherwise when its acknowledgement is taken, since the
+acknowledgement reuses the request's slot in the pool queue. Every table entry
+is therefore held by an outstanding credit, and the table has one entry for
+each credit, 4 x ``BANK_COUNT`` in all, so that it never fills (DR-16). Each bank's
+link-update buffer holds 4 updates for the same reason.
+
+The pool has the bank's merge loop. A request whose chain, key and box match
+the newest of the pool's last three results merges into that entry in the next
+cycle without a walk, but only when the walk that found the entry passed no
+entry of the same key nearer the head of the chain, and no allocation on that
+chain has happened since. The bypass therefore picks the entry that a walk
+would pick, and the outcome never depends on timing (DR-17).
+
+Chained rate
+~~~~~~~~~~~~
+
+Records that go to the pool share its single walker. A run of records for one
+pool entry that the bypass can take merges at one record per cycle. A record
+that walks takes two cycles a hop plus the arbiter's and merge cycles, and a
+hot defect held ``h`` hops down its chain is served at about ``1/(2h + 2)``
+records a cycle when the bypass cannot take it. The figure
+``pool_hot_per_cycle`` of the testbench's chaining run is the measured rate.
+
+Free list
+~~~~~~~~~
+
+The free list is a stack of pool indices in the single-port macro with its top
+held in a register, so an allocation never waits for the macro. Entries are
+only freed by a table clear, which writes index ``i`` at address ``i`` and
+sets the stack full.
+
+Flush
+-----
+
+A flush on either lane closes both lanes at the flush's handshake edge: both
+``ready`` outputs are low from the next cycle. A detection or configuration
+packet accepted on the other lane on that same edge counts as before the
+flush, and a flush on both lanes on one edge is one flush. The block then
+
+1. waits until every accepted record has finished. This counts the ingress
+   stages, the crossbar buffers and transport registers, bank queues and
+   pipelines, link updates and acknowledgements, pool requests and walks, all
+   credits home, and the report multiplexer's queues empty (DR-14);
+2. clears the table: every bucket is written empty and the free list is
+   rebuilt, in 512 cycles;
+3. writes the summary word into the report FIFO, after every earlier report,
+   with the drop counter, which is then cleared;
+4. copies the shadow registers to the live ones and opens the lanes.
+
+No entry and no link crosses a flush (DR-7).
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ============  ============================  ========  =====================
+   clock         func                          shift     setup / hold
+                                                         uncertainty
+   ============  ============================  ========  =====================
+   ``core_clk``  8.70 ns (8.33 ns in the       40 ns     0.261 / 0.05 ns
+                 120 MHz revision)
+   ``rpt_clk``   10.0 ns, asynchronous to      40 ns     0.30 / 0.05 ns
+                 ``core_clk``
+   ============  ============================  ========  =====================
+
+The modes are ``func`` and ``shift``. Port delays count from the mean clock
+arrival at the registers, without a virtual clock.
+
+``core_rst_n`` and ``rpt_rst_n`` are active low and synchronous to their own
+clocks. Each is registered once near its pin on the north edge and then
+distributed. The next state of ``det0_ready``, ``det1_ready`` and
+``rpt_tvalid`` is also gated by the reset pin itself, so each port closes on
+the edge that first samples its reset (DR-8). While ``scan_en`` is high the
+registered resets are held inactive.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the lanes, the crossbar, the banks' pipelines and
+credits, the pool's queues and table, the report multiplexer's queues, the
+drop counter and every configuration register. Reports that were still in the
+multiplexer's queues are lost. Reports already in the FIFO are kept and are
+delivered exactly once, because the FIFO belongs to the report reset. After
+reset the table is cleared and the lanes open 512 cycles later.
+
+Report reset alone
+~~~~~~~~~~~~~~~~~~
+
+A report reset empties the FIFO and lowers ``rpt_tvalid``. Reports that were
+in the FIFO are lost, and reports behind it wait in the core. The report reset
+reaches ``core_clk`` through a synchronizer, which holds the write side, its
+pointer and its view of the read pointer at zero. The read side stays in reset
+until a synchronized acknowledgement shows that the write side has been held
+in reset, however short the report reset was (DR-18). The acknowledgement is a full handshake, so a second reset during the
+first is also stretched. ``rpt_tvalid`` stays low until the read side is out
+of reset and the FIFO holds a word.
+
+Report FIFO
+~~~~~~~~~~~
+
+The FIFO is 256 words of 64 bits in two RM_IHPSG13_2P_256x32 macros, written
+on port A by ``core_clk`` and read on port B by ``rpt_clk``. The pointers are
+9-bit binary counters, exchanged in Gray code through two-flop
+synchronizers. The read side prefetches into an output register with a skid
+buffer, so ``rpt_tvalid`` and ``rpt_tdata`` come straight from registers and
+``rpt_tready`` drives only register enables.
+
+Scan
+~~~~
+
+Flops are replaced with mux-D scan flops after the floorplan and stitched by
+location into eight chains on ``core_clk`` and one on ``rpt_clk``. No chain
+mixes clocks, and no chain ends on a synchronizer's first stage. Clock gates
+take ``scan_en`` on their test enable. Until the chains are stitched, the RTL
+ties ``scan_out`` low. The macros' BIST ports are tied inactive, and memory
+test is outside this revision.
+
+Floorplan
+---------
+
+The data flows from west to east. Macros let only Metal5 cross them, so
+north-south traffic runs in two spines of standard cells.
+
+The core area is the macro area plus the synthesized cell area, divided by
+the starting utilization of 0.53, at an aspect ratio of 1.6:1 with the west
+and east edges long. The figures are recomputed from each synthesis; see the
+floorplan section of the run records for the current outline.
+
+.. table:: Regions, for four banks
+
+   ============  ==========  ==================================================
+   region        width       contents
+   ============  ==========  ==================================================
+   west spine    ~160 um     lane pins at mid-height, lane 0 pin registers
+                             north of the middle and lane 1 south, transport
+                             registers and each bank's queue at its channel's
+                             west mouth
+   bank column   686 um      banks 0 and 1 south of mid-height and 2 and 3
+                             north, each a pair of 512x32 macros in R0 and MX
+                             with their pin edges facing across a channel that
+                             holds the bank's read, merge and write registers,
+                             and a band at mid-height for ingress,
+                             configuration, crossbar and sweep
+   east spine    ~80 um      confirmation and chain-request registers at each
+                             channel's east mouth, pool arbiter and report
+                             multiplexer
+   east column   703 um      pool pair at mid-height across its own channel,
+                             free-list macro north of it beside the east spine,
+                             report FIFO pair south of it with its channel's
+                             east end at the report pins
+   ============  ==========  ==================================================
+
+Power grid
+----------
+
+Metal1 rails run along every row. TopMetal1 straps run north to south over
+the whole core and are the block's supply pins. Metal5 straps run east to
+west, and over each macro they cross its ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+stripes in a macro grid. Metal5 is the only signal layer over the macros, so
+its straps leave most of its tracks free.
+
+The typical Liberty gives a 512x32 macro 36 pJ a read and 42 pJ a write,
+about 9 mW at 115 MHz when read and written every cycle. At two records a
+cycle four bank macros are read and written, about 36 mW, and with the pool,
+the FIFO and the logic the workload is estimated at 100 mW. Straps over each
+macro are sized for its full-activity current of about 7.5 mA (DR-13).
+
+Timing budget
+-------------
+
+.. table:: Budget at 8.70 ns, slow corner
+
+   ============================  ============================================
+   path                          plan
+   ============================  ============================================
+   macro read to read-data       6.9 ns clock-to-output with derate, no logic
+   register (bank and pool)      before the register, macro clock about
+                                 0.4 ns early
+   macro data-input hold         1.0 ns at slow, 0.4 ns at fast, met by the
+                                 early macro clock, then delay cells
+   merge loop                    one cycle, bucket match precomputed,
+                                 confirmation outside the loop
+   lane pin to first register    3.05 ns less uncertainty, register at the pin
+   crossbar to far bank          transport registers at the crossbar and at
+                                 the bank queue
+   bank to pool                  registers at each channel's east end and at
+                                 the pool arbiter
+   report pins                   5.2 ns inside ``rpt_clk`` after uncertainty,
+                                 output register and skid buffer at the pins
+   reset pin to port registers   50% of the period, ``core_rst_n`` near the
+                                 north-west corner and ``rpt_rst_n`` near the
+                                 north-east corner
+   ============================  ============================================
+
+Derived sizes
+-------------
+
+.. table:: Sizes
+
+   =================================  =========================================
+   quantity                           value
+   =================================  =========================================
+   buckets                            512 a bank, 2,048 at ``BANK_COUNT`` = 4
+   pool entries                       512
+   report FIFO                        256 words
+   lane buffer in the crossbar        8 records a lane
+   bank queue                         4 records
+   pool credits, report credits       4 of each a bank
+   pending-link table                 4 x ``BANK_COUNT`` entries
+   link-update buffer                 4 a bank
+   report queue in the multiplexer    4 words for each bank and the pool
+   table clear                        512 cycles
+   =================================  =========================================
+
+Units
+-----
+
+.. table:: Units
+
+   ========================  =======  ==========================================
+   module                    count    job
+   ========================  =======  ==========================================
+   ``zaffre_rda``            1        top level, wires the units and the macro
+                                      wrappers, registers ``core_rst_n``
+   ``rda_lane_ingress``      2        pin register with registered ready,
+                                      decode, origin subtraction, binning, hash
+                                      and bank select
+   ``rda_config``            1        shadow and live registers
+   ``rda_crossbar``          1        lane buffers, per-bank order and credits,
+                                      transport registers
+   ``rda_bank``              4        queue, read issue, read-data register,
+                                      merge loop with bypass, write-back,
+                                      confirmation
+   ``rda_merge``             1 a      overlap test, box union, bitmap OR, peak
+                             bank     maximum, used by the bank and the pool
+   ``rda_pool``              1        arbiter, pending-link table, chain
+                                      walker, pool merge loop, link updates
+   ``rda_free_list``         1        stack of free pool entries with a
+                                      prefetched top
+   ``rda_sweep``             1        drain, table clear, summary, live copy
+   ``rda_report_mux``        1        report queues, inverse hash, summary
+   ``rda_report_fifo``       1        dual-clock FIFO and AXI4-Stream output
+   ``rda_sram_2p512x32``     10       bank and pool macro wrapper
+   ``rda_sram_1p512x16``     1        free-list macro wrapper
+   ``rda_sram_2p256x32``     2        FIFO macro wrapper
+   ``rda_clock_gate``        17       wrapper of ``sg13g2_slgcp_1``
+   ``rda_sync``              several  two-flop synchronizer
+   ========================  =======  ==========================================
+
+Internal record
+~~~~~~~~~~~~~~~
+
+Ingress hands the crossbar a 48-bit record and the bank index.
+
+.. table:: Internal record
+
+   =======  ========  ==================================================
+   bits     field     meaning
+   =======  ========  ==================================================
+   47:44    die       die index
+   43:27    key       cell key
+   26:18    bucket    bucket index
+   17:8     box       ``{low_x, low_y, ext_x, ext_y}``
+   7:0      peak      saturated peak
+   =======  ========  ==================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every channel between units is a one-cycle ``valid`` transfer without a
+ready, protected by credits. A credit comes back as a one-cycle pulse, and
+the sender starts with the full count after reset. All unit outputs are
+registered unless this table says otherwise.
+
+.. table:: Channels
+
+   =====================  ==================  ==================================
+   channel                credit pulse        count
+   =====================  ==================  ==================================
+   ingress to crossbar    ``out_credit``      8 a lane, the lane buffer
+   crossbar to bank       ``in_credit``       4 a bank, the bank queue
+   bank to pool           ``req_credit``      4 a bank, see `Overflow pool`_
+   bank or pool to        ``rpt_credit``      4 a source, the source's queue
+   report multiplexer                         in the multiplexer
+   pool to bank, link     none                bounded by the pool credits
+   updates
+   =====================  ==================  ==================================
+
+* A pool request has ``req_ack`` low, the bucket's link in ``req_link``
+  (``{valid, index}``) and the record in ``req_record``. An acknowledgement
+  has ``req_ack`` high, the link that was written in ``req_link`` and the
+  bucket in ``req_record[26:18]``.
+* A link update carries ``update_bucket`` and ``update_index``, and sets the
+  bucket's link to ``{1, update_index}``.
+* A report carries the merged entry in ``rpt_entry`` with its state field,
+  the bucket in ``rpt_bucket`` and ``{by_peak, by_count}`` in ``rpt_reason``.
+  The multiplexer forms the report word, using the live seed to invert the
+  hash.
+* ``flush_at_pin`` is combinational: a flush handshake at this lane's pins
+  on the coming edge. It closes the other lane too.
+* ``flush_req`` is a pulse one cycle after a flush handshake. ``drop`` is a
+  pulse for each dropped record. ``copy_live`` is a pulse after the clear.
+* ``lanes_open`` is a level from the sweep. A lane's ready also stays low
+  from a flush handshake until the sweep has lowered ``lanes_open``.
+* ``clear_active`` is high for the 512 cycles of a clear, with
+  ``clear_addr`` counting from 0 to 511. Each bank writes an empty entry at
+  ``clear_addr`` on port B, and the free list writes ``clear_addr`` at
+  ``clear_addr``. The pool empties its table in the same period. After reset
+  a clear starts at once, without a drain or a summary.
+* ``summary_valid`` is a level that ``summary_taken`` ends. The
+  multiplexer takes the summary only with all its queues empty.
+* ``idle`` is registered in every unit, and is high when the unit holds no
+  record, request, acknowledgement, link update or report, and all its
+  credits are home. The flush drain ends on the first cycle in which every
+  unit is idle. Because the flags come from one edge and every record is held
+  by some register at every edge, that cycle finds the whole block empty.
+
+Macro wrappers
+~~~~~~~~~~~~~~
+
+A wrapper ties the BIST ports inactive, the bit masks to all ones and
+``A_DLY`` and ``B_DLY`` to 1, and enables a port only for an access. Read
+data appears after the edge that samples the read, and is registered by the
+unit at the following edge with no logic in between.
