@@ -113,7 +113,9 @@ module zaffre_rda #(
     wire         fifo_wr_ready;
 
     // Ingress lanes
-    rda_lane_ingress u_ingress0 (
+    rda_lane_ingress #(
+        .BANK_COUNT (BANK_COUNT)
+    ) u_ingress0 (
         .clk              (core_clk),
         .rst_n            (core_rst_q_n),
         .rst_pin_n        (core_rst_n),
@@ -137,7 +139,9 @@ module zaffre_rda #(
         .idle             (ingress0_idle)
     );
 
-    rda_lane_ingress u_ingress1 (
+    rda_lane_ingress #(
+        .BANK_COUNT (BANK_COUNT)
+    ) u_ingress1 (
         .clk              (core_clk),
         .rst_n            (core_rst_q_n),
         .rst_pin_n        (core_rst_n),

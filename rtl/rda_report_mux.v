@@ -1,0 +1,174 @@
+// Report multiplexer
+
+module rda_report_mux #(
+    parameter SOURCES = 5
+) (
+    input  wire                  clk,
+    input  wire                  rst_n,
+    input  wire [15:0]           live_seed,
+    input  wire [SOURCES-1:0]    src_valid,
+    input  wire [SOURCES*2-1:0]  src_reason,
+    input  wire [SOURCES*9-1:0]  src_bucket,
+    input  wire [SOURCES*64-1:0] src_entry,
+    output reg  [SOURCES-1:0]    src_credit,
+    input  wire                  summary_valid,
+    input  wire [15:0]           summary_dropped,
+    output reg                   summary_taken,
+    output reg                   fifo_wr_valid,
+    output reg  [63:0]           fifo_wr_data,
+    input  wire                  fifo_wr_ready,
+    output reg                   idle
+);
+
+    // Queued report: reason, bucket, dies, peak, key and box
+    localparam WIDTH = 62;
+
+
+    // Keep the fields that the report word needs
+    reg [WIDTH-1:0] incoming [0:SOURCES-1];
+
+    always @(*) begin : pick_fields
+        integer s;
+        for (s = 0; s < SOURCES; s = s + 1) begin
+            incoming[s] = {src_reason[s*2 +: 2], src_bucket[s*9 +: 9], src_entry[s*64+51 -: 16],
+                           src_entry[s*64+35 -: 8], src_entry[s*64+27 -: 17], src_entry[s*64+10 -: 10]};
+        end
+    end
+
+    // Report queues, four entries a source
+    reg [WIDTH-1:0] queue [0:SOURCES*4-1];
+    reg [1:0]       queue_head [0:SOURCES-1];
+    reg [1:0]       queue_tail [0:SOURCES-1];
+    reg [2:0]       queue_count [0:SOURCES-1];
+    reg [SOURCES-1:0] waiting;
+
+    always @(*) begin : find_waiting
+        integer s;
+        for (s = 0; s < SOURCES; s = s + 1) begin
+            waiting[s] = queue_count[s] != 3'd0;
+        end
+    end
+
+    // Pick the next waiting source after the last one served
+    reg [2:0]         last_served;
+    reg [2:0]         grant_index;
+    reg               grant_found;
+    reg [2:0]         candidate;
+
+    always @(*) begin : round_robin
+        integer offset;
+        grant_index = 3'd0;
+        grant_found = 1'b0;
+        candidate   = last_served;
+        for (offset = 0; offset < SOURCES; offset = offset + 1) begin
+            if (candidate == SOURCES - 1) begin
+                candidate = 3'd0;
+            end else begin
+                candidate = candidate + 3'd1;
+            end
+            if (!grant_found && waiting[candidate]) begin
+                grant_index = candidate;
+                grant_found = 1'b1;
+            end
+        end
+    end
+
+    // Load the output register when it is empty or being written
+    wire load = ~fifo_wr_valid | fifo_wr_ready;
+    wire take_report = load & grant_found;
+
+    // Send the summary once, after every queued report
+    reg  summary_done;
+    wire take_summary = load & ~grant_found & ~|src_valid & summary_valid & ~summary_done;
+
+    reg [SOURCES-1:0] pop;
+
+    always @(*) begin : find_pop
+        integer s;
+        for (s = 0; s < SOURCES; s = s + 1) begin
+            pop[s] = take_report & (grant_index == s[2:0]);
+        end
+    end
+
+    // Form the report word, inverting the hash with the live seed
+    wire [WIDTH-1:0] chosen = queue[{grant_index, queue_head[grant_index]}];
+    wire [1:0]  chosen_reason = chosen[61:60];
+    wire [8:0]  chosen_bucket = chosen[59:51];
+    wire [15:0] chosen_dies = chosen[50:35];
+    wire [7:0]  chosen_peak = chosen[34:27];
+    wire [16:0] chosen_key = chosen[26:10];
+    wire [9:0]  chosen_box = chosen[9:0];
+    wire [8:0]  mix = chosen_key[8:0] ^ {1'b0, chosen_key[16:9]} ^ live_seed[8:0];
+    wire [8:0]  index = chosen_bucket ^ mix;
+    wire [12:0] cell_y = {chosen_key[16:8], index[8:5]};
+    wire [12:0] cell_x = {chosen_key[7:0], index[4:0]};
+    wire [63:0] report_word = {chosen_reason, cell_y, cell_x, chosen_dies, chosen_peak, chosen_box, 2'b00};
+    wire [63:0] summary_word = {48'b0, summary_dropped};
+
+    // The bank half of the seed plays no part in the inverse
+    wire [6:0]  seed_bank_half_unused = live_seed[15:9];
+
+    // Queue control
+    always @(posedge clk) begin : update_queues
+        integer s;
+        if (!rst_n) begin
+            for (s = 0; s < SOURCES; s = s + 1) begin
+                queue_head[s]  <= 2'd0;
+                queue_tail[s]  <= 2'd0;
+                queue_count[s] <= 3'd0;
+            end
+            last_served <= SOURCES - 1;
+        end else begin
+            for (s = 0; s < SOURCES; s = s + 1) begin
+                queue_head[s]  <= queue_head[s] + {1'b0, pop[s]};
+                queue_tail[s]  <= queue_tail[s] + {1'b0, src_valid[s]};
+                queue_count[s] <= queue_count[s] + {2'b0, src_valid[s]} - {2'b0, pop[s]};
+            end
+            if (take_report) begin
+                last_served <= grant_index;
+            end
+        end
+    end
+
+    always @(posedge clk) begin : write_queues
+        integer s;
+        for (s = 0; s < SOURCES; s = s + 1) begin
+            if (src_valid[s]) begin
+                queue[{s[2:0], queue_tail[s]}] <= incoming[s];
+            end
+        end
+    end
+
+    // Output register into the FIFO
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fifo_wr_valid <= 1'b0;
+        end else if (load) begin
+            fifo_wr_valid <= take_report | take_summary;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_report) begin
+            fifo_wr_data <= report_word;
+        end else if (take_summary) begin
+            fifo_wr_data <= summary_word;
+        end
+    end
+
+    // Credits, summary handshake and idle flag
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            src_credit    <= {SOURCES{1'b0}};
+            summary_taken <= 1'b0;
+            summary_done  <= 1'b0;
+            idle          <= 1'b0;
+        end else begin
+            src_credit    <= pop;
+            summary_taken <= take_summary;
+            summary_done  <= summary_valid & (summary_done | take_summary);
+            idle          <= ~|waiting & ~|src_valid & ~fifo_wr_valid;
+        end
+    end
+
+endmodule
