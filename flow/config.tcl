@@ -1,0 +1,135 @@
+# Layout settings
+
+# Read a setting from the environment, else take the default
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design and inputs
+set design zaffre_rda
+set netlist [setting NETLIST build/synth/zaffre_rda.v]
+set sdc_file [setting SDC constraints/zaffre_rda.sdc]
+set layout_dir [setting LAYOUT_DIR build/layout]
+set bank_count [setting BANK_COUNT 4]
+set thread_count [setting THREADS 8]
+file mkdir $layout_dir
+
+# Kit views, read in place
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set free_master RM_IHPSG13_1P_512x16_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters [list $bank_master $free_master $fifo_master]
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_script [setting RC_SCRIPT $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+
+# Scan twins of the kit's flops
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_master sg13g2_slgcp_1
+set tie_low_master sg13g2_tielo
+set tie_high_master sg13g2_tiehi
+
+# Floorplan
+set start_utilization 0.53
+set aspect_ratio 1.6
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site_name CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Macros
+set macro_halo 10.0
+set channel_share 0.8
+set channel_density 0.6
+set fifo_channel_min 80.0
+set east_gap 40.0
+set band_min 100.0
+set mouth_depth 20.0
+set mouth_density 50
+
+# Pins
+set lane_pin_pitch 2.52
+set report_pin_pitch 0.84
+set north_pin_pitch 4.8
+set corner_inset 20.0
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set macro_strap_width 2.0
+set macro_strap_pitch 45.0
+set macro_strap_offset 20.0
+
+# Placement and repair
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density [setting PLACE_DENSITY 0.60]
+
+# Scan chains
+set core_chains 8
+set report_chains 1
+set scan_buffer_master sg13g2_buf_4
+set scan_fanout 8
+
+# Read the libraries and wire values for timing
+proc read_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_timing {} {
+    read_sdc $::sdc_file
+    source $::rc_script
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Open the database of an earlier stage
+proc load_stage {stage} {
+    set_thread_count $::thread_count
+    read_libraries
+    read_db [file join $::layout_dir $stage.odb]
+}
+
+# Write the database and its DEF
+proc save_stage {stage} {
+    write_db [file join $::layout_dir $stage.odb]
+    write_def [file join $::layout_dir $stage.def]
+    puts "$stage: wrote [file join $::layout_dir $stage].odb and .def"
+}
+
+# Measure a master in square microns
+proc area_of {master} {
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Measure a cell as it will be placed, a flop as its scan twin
+proc placed_area {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $::scan_twins $name]} {
+        set master [[ord::get_db] findMaster [dict get $::scan_twins $name]]
+    }
+    return [area_of $master]
+}
+
+# Strip the escapes that a netlist reader may keep in a name
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}

@@ -1,0 +1,14 @@
+# Global placement
+
+source [file join [file dirname [info script]] config.tcl]
+load_stage power
+read_timing
+
+# Take out the buffers that synthesis chose before the cells had places
+remove_buffers
+
+# Place for wire length and routes only
+# Timing-driven placement is left off, because its repairs would run before the scan chains exist.
+global_placement -density $place_density -routability_driven
+
+save_stage place_global
