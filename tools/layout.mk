@@ -1,0 +1,66 @@
+# Layout commands
+
+BUILD ?= build
+BANK_COUNT ?= 4
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_THREADS ?= 8
+LAYOUT_NETLIST ?= $(BUILD)/synth/zaffre_rda.v
+LAYOUT_SDC ?= constraints/zaffre_rda.sdc
+LAYPNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
+LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+             BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
+
+.PHONY: floorplan place layout-gate check-floorplan layout-picture
+
+# Run one stage of flow/ with its log in the layout folder
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1), log in $(LAYOUT_DIR)/logs/$(1).log"
+	@$(LAYOUT_ENV) $(LAYPNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed"; exit 1; }
+	@grep -h "^$(1):\|^worst slack\|^tns\|^Design area" $(LAYOUT_DIR)/logs/$(1).log || true
+endef
+
+# Floorplan, macros, pins, scan flops and power grid
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) flow/config.tcl flow/floorplan.tcl
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/macros.odb: $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl
+	$(call layout_stage,macros)
+
+$(LAYOUT_DIR)/pins.odb: $(LAYOUT_DIR)/macros.odb flow/pins.tcl
+	$(call layout_stage,pins)
+
+$(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/pins.odb flow/scan_swap.tcl
+	$(call layout_stage,scan_swap)
+
+$(LAYOUT_DIR)/power.odb: $(LAYOUT_DIR)/scan_swap.odb flow/power.tcl
+	$(call layout_stage,power)
+
+floorplan: $(LAYOUT_DIR)/power.odb
+
+# Global placement and scan stitching
+$(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/power.odb $(LAYOUT_SDC) flow/place_global.tcl
+	$(call layout_stage,place_global)
+
+$(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/place_global.odb flow/scan_stitch.tcl
+	$(call layout_stage,scan_stitch)
+
+# Gate of the flow through global placement: unmatched constraints,
+# unconstrained endpoints, illegal macros and unconnected supplies fail it
+layout-gate: $(LAYOUT_DIR)/scan_stitch.odb flow/check_flow.tcl
+	$(call layout_stage,check_flow)
+
+# Detailed placement with repair at the slow corner
+$(LAYOUT_DIR)/place_detail.odb $(LAYOUT_DIR)/zaffre_rda_placed.v: $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_SDC) flow/place_detail.tcl
+	$(call layout_stage,place_detail)
+
+place: $(LAYOUT_DIR)/place_detail.odb
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(LAYOUT_DIR)/place_detail.odb flow/check_floorplan.py
+	python3 flow/check_floorplan.py --start $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place_detail.def
+
+# Picture of the placed design, drawn by OpenROAD, since the router draws none
+layout-picture: $(LAYOUT_DIR)/place_detail.odb flow/picture.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl
