@@ -1,0 +1,233 @@
+Protocol models
+===============
+
+The banks and the overflow pool exchange requests, link updates and
+acknowledgements whose order decides which entry a record is merged into, and
+each bank's pipeline reads a bucket three cycles before the write of the
+record ahead of it can be seen. Both follow the sections Bank, Overflow pool
+and Flush of the *Zaffre-RDA specification*, and both are checked with
+explicit-state Murphi models, run by the model checker Rumur. You run them
+with::
+
+   make -f mk/model.mk model
+
+The target installs ``rumur`` from the Debian packages if it is missing,
+generates C for each model, compiles it with ``cc -O2 -mcx16`` and runs it with
+2 threads. A model passes only when its verifier prints ``No error found`` and
+exits 0. A run that takes more than 300 s fails. The target runs outside CI.
+
+Message model
+-------------
+
+``model/bank_pool.m`` holds two banks of two buckets, a pool of two entries,
+2 pool credits and 1 report credit a bank, 1 report credit for the pool, and
+a pending-link table of 4 entries (one a credit). Five records in all are
+issued, by either bank, into either bucket. Each bank operation (read, merge
+and write of one record or link update) is one step, and so is each message
+that the pool takes, because the pool has one chain walker.
+
+A record's box is one of three disjoint boxes or one box that overlaps all
+three, so a record can match two entries of one chain and the first-match
+rule decides. An entry is confirmed at its second record.
+
+.. table:: Message model contents
+
+   ==========================  ================================================
+   part                        as modelled
+   ==========================  ================================================
+   request channel             one ordered queue a bank, from the bank's merge
+                               to the pool's arbiter, holding requests and
+                               acknowledgements, one slot a pool credit
+   link-update channel         one ordered queue a bank; the bank may apply an
+                               update at any time, before or after records
+                               that were issued later
+   arbiter                     takes any non-empty bank queue, which includes
+                               every round-robin order
+   pending-link table          keyed by bank and bucket, newest link, retired
+                               only on the acknowledgement of that link
+   walk                        starts at the table's link when the chain is
+                               listed, else at the request's link; first match
+                               in chain order
+   allocation                  lowest free entry, linked to the old head,
+                               table entry made or given the new link, link
+                               update sent
+   credits                     pool credit back at the bank's merge when the
+                               record settles there, at the pool when a request
+                               ends without allocating, and with the
+                               acknowledgement otherwise; report credits taken
+                               at issue and back when the report is taken
+   ==========================  ================================================
+
+.. table:: Message model checks
+
+   ================================  =============================================
+   check                             failure it catches
+   ================================  =============================================
+   every allocated entry is on       an entry lost from every chain, or reachable
+   exactly one chain                 from two
+   chains hold allocated entries     a link to a free entry, a cycle
+   only and end
+   walk starts at the newest head    a request served from a stale link
+   link update follows its chain     an update that skips an entry, or updates
+                                     out of order
+   unexpected messages               an acknowledgement with no pending chain, or
+                                     for a link outside its chain, a link update
+                                     for an empty bucket
+   channel, buffer and table         more messages than credits
+   bounds
+   credits home means nothing        the flush drain ending with a link update or
+   in flight                         acknowledgement outstanding
+   settled table equals the          a record merged into the wrong entry, a lost
+   reference                         merge, a wrong chain order, a record dropped
+                                     although it matched
+   report once, credits home at end  a repeated or missing report, a lost credit
+   deadlock                          a state with no enabled rule before the
+                                     table has settled
+   ================================  =============================================
+
+The reference replays each bank's records in issue order against the
+specification's merge rules, with the records that the pool dropped taken out.
+
+Pipeline model
+--------------
+
+``model/bank_pipeline.m`` is one bank, cycle by cycle. Each rule firing is one
+rising edge of ``core_clk`` with one set of inputs. It holds the transport
+register with 2 queue credits, a bank queue of 2 records, the link-update
+buffer of 4, 4 pool credits, the issue stage whose address the macros sample,
+the read-data register with the equality flags registered one stage early,
+the merge stage with the bypass over the merge result register and its two
+delayed copies, and the write port fed by the merge result register. Link
+updates issue ahead of queued records. Requests and acknowledgements leave
+from the merge stage into the pool queue, and the pool takes its head after
+any delay, either ending the request, which returns its credit, or allocating,
+which sends a link update whose credit returns with the acknowledgement. The
+sweep opens the lanes after a clear, and a flush moves it through the
+``flush_req`` cycle, the drain on registered idle flags and a clear of one
+bucket a cycle.
+
+Data is reduced to freshness. When a merge changes a bucket, every older copy
+of that bucket (the macro word, the read output, the read-data register and
+the delayed results) is marked stale, data and link separately. A read that
+the macros sample on the edge of a write to the same address is undefined.
+
+.. table:: Pipeline model checks
+
+   ====================================  ==========================================
+   check                                 failure it catches
+   ====================================  ==========================================
+   merge source is defined and fresh     a merge that misses a newer result, takes
+                                         read data that met a write, or takes a
+                                         copy from before a table clear
+   merge source has the newest link      a record merged over a link update
+   every write carries the newest value  a stale result written after a newer one
+   settled bucket holds its newest       a lost write
+   value
+   clear under an operation in flight    the drain ending early
+   clear and result share the write      a result write during the clear
+   port
+   link-update buffer, pool queue and    more messages than credits
+   bank queue bounds
+   deadlock                              a state whose every edge leads back to
+                                         itself
+   ====================================  ==========================================
+
+What the models leave out
+-------------------------
+
+* The message model has no pipeline, so the bank's bypass is checked only in
+  the pipeline model. It has no flush, so the free list is never refilled.
+* Neither model has the pool's own merge loop and bypass, its two-cycle hops
+  or its hop-read bypass. The pool's rule that its bypass takes only the entry
+  that a walk would pick is therefore unchecked.
+* The message model issues at most five records, so at most two pool entries
+  are allocated and the pending-link table never holds more than two entries.
+  That the table of one entry a credit never fills rests on the counting
+  argument in the specification, not on the model. A pool of three entries
+  with six records was tried and did not finish in 7 minutes (over 22 million
+  states), so the pool was cut to two entries, which still reaches a drop.
+* The pipeline model leaves out report credits, because a report stall holds
+  the queue as a pool-credit stall does, and it checks no deadlock caused by a
+  pool that never answers. A liveness property (the bank always drains back to
+  open lanes) was tried and was still being proved after 5 minutes, so it was
+  replaced by the stuttering-state check.
+* Ingress and crossbar are one transport register, so the model's latency from
+  the lanes reopening to the first read is shorter than the block's.
+* Boxes, dies, peaks and thresholds are abstracted as described above, and
+  power-up contents are undefined until the clear after reset writes them.
+
+Results
+-------
+
+The figures are from the last run of ``make -f mk/model.mk model`` with 2
+threads.
+
+.. table:: Last run
+
+   ==================  ==========  ============  ======  ==========
+   model               states      rules fired   time    result
+   ==================  ==========  ============  ======  ==========
+   ``bank_pool``       1,709,211   3,121,812     34 s    no error
+   ``bank_pipeline``   4,066,542   25,169,892    75 s    no error
+   ==================  ==========  ============  ======  ==========
+
+The first pipeline model let the sweep check the idle flags on the first edge
+after the flush handshake. It failed with "table clear under an operation in
+flight" after 412 states: a detection accepted beside the flush was in the
+bank queue when the clear began, because the flags sampled on that edge still
+described the cycle before the handshake. The first drain decision must
+therefore use flags registered at least two edges after the flush handshake
+edge. The ``flush_req`` pulse one cycle after the handshake gives exactly
+that, and the model now includes it. No other counterexample was found in the
+protocol as specified.
+
+Decisions in the models
+-----------------------
+
+Where the specification leaves a choice open, the models take the following
+one, and their results hold only with it.
+
+* The pool takes a request only while it holds a report credit. The credit is
+  taken with the request and comes back when no report is sent.
+* A record sent to the pool writes its bucket back unchanged, so every
+  merge-stage result is written and stays in the bypass history.
+* Link updates reach a bank in the order of their allocations, and the bank
+  sets a bucket's link only to an entry that links to the bucket's current
+  link.
+* The sweep takes its first drain decision from idle flags registered at
+  least two edges after the flush handshake edge.
+
+Seen to fail
+------------
+
+Each check was seen to fail on a copy of a model with one fault planted. The
+copies are kept out of the repository. A probe is a planted error that shows a
+case is reached. The state counts are those explored until the first failure
+in the last run, and they vary from run to run with the order in which the
+two threads meet it.
+
+.. table:: Planted faults
+
+   ===================  ==========================================  ====================================================  ========
+   model                fault                                       first failure                                         states
+   ===================  ==========================================  ====================================================  ========
+   ``bank_pool``        pending entry retired on any                every allocated pool entry is on exactly one chain    477,628
+                        acknowledgement
+   ``bank_pool``        walk starts at the request's own link       walk starts below the head of its chain               11,146
+   ``bank_pool``        pool credit returned when an allocating     credits home means nothing in flight for the bank     478
+                        request is taken
+   ``bank_pool``        probe: record dropped                       reached                                               65,665
+   ``bank_pool``        probe: request link older than the table    reached                                               15,070
+   ``bank_pipeline``    bypass over the two newest results          merge took read data from a read that met a write     70,047
+   ``bank_pipeline``    link update not written back                a settled bucket holds its newest value               653
+   ``bank_pipeline``    bank idle flag sees only the queue and      table clear and a result write share the write port   75
+                        the link-update buffer
+   ``bank_pipeline``    drain checks the flags on the edge after    table clear under an operation in flight              76
+                        the flush handshake
+   ===================  ==========================================  ====================================================  ========
+
+Leaving only the pool credits out of the bank's idle flag was not caught
+(4,125,678 states, no error). In the model every message that such a credit
+covers is also held in a register that some idle flag sees, so the model
+cannot tell whether the credits are needed in the flag. The specification
+keeps them in, and the model does not weaken that.
