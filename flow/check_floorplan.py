@@ -15,6 +15,7 @@ ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.01
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal2"}
+SOUTH_BANKS = {3: 1, 4: 2}
 CORE_CHAINS = 8
 REPORT_CHAINS = 1
 MAX_FANOUT = 8
@@ -183,7 +184,7 @@ def check_outline(design, cells, start, settings):
 
 
 # Check the macros' places and orientations against the drawn floorplan
-def check_macros(design, cells):
+def check_macros(design, cells, banks):
     core = core_of(design)
     middle = 0.5 * (core[1] + core[3])
     site = float(SETTINGS["track_pitch_x"])
@@ -195,12 +196,20 @@ def check_macros(design, cells):
         if component["status"] != "FIXED":
             fail(f"{name} is {component['status']}, not fixed")
         found[name] = (component, box_of(component, cells))
-    expected = [f"gen_bank[{b}].u_mem_{h}.u_macro" for b in range(4) for h in ("lo", "hi")]
+    bank_count = len({m.group(1) for m in (re.match(r"^gen_bank\[(\d+)\]\.", n) for n in found) if m})
+    if banks is not None and bank_count != banks:
+        fail(f"the layout holds {bank_count} banks, not the {banks} of BANK_COUNT")
+        return
+    if bank_count not in SOUTH_BANKS:
+        fail(f"no floorplan is drawn for {bank_count} banks")
+        return
+    south = SOUTH_BANKS[bank_count]
+    expected = [f"gen_bank[{b}].u_mem_{h}.u_macro" for b in range(bank_count) for h in ("lo", "hi")]
     expected += ["u_pool_mem_lo.u_macro", "u_pool_mem_hi.u_macro", "u_free_mem.u_macro",
                  "u_fifo_mem_lo.u_macro", "u_fifo_mem_hi.u_macro"]
     channels = []
     if sorted(found) != sorted(expected):
-        fail(f"macros {sorted(set(found) ^ set(expected))} differ from the four-bank floorplan")
+        fail(f"macros {sorted(set(found) ^ set(expected))} differ from the {bank_count}-bank floorplan")
         return
 
     # Each pair faces across its channel: lower mirrored, upper upright, one above the other
@@ -217,18 +226,27 @@ def check_macros(design, cells):
         channels.append((label, (low_box[0], low_box[3] + HALO, low_box[2], high_box[1] - HALO)))
         return low_box, high_box, channel
 
+    # Banks stack from the south and north edges, leaving the band at mid-height between them
     bank_x = None
-    for bank in range(4):
+    band = [core[1], core[3]]
+    for bank in range(bank_count):
         low_box, high_box, channel = pair(f"gen_bank[{bank}].u_mem_lo.u_macro", f"gen_bank[{bank}].u_mem_hi.u_macro", f"bank {bank}")
         note(f"bank {bank}: channel {channel:.1f} um, y {low_box[1]:.1f} to {high_box[3]:.1f}")
-        if bank < 2 and high_box[3] > middle:
-            fail(f"bank {bank} reaches north of mid-height")
-        if bank >= 2 and low_box[1] < middle:
-            fail(f"bank {bank} reaches south of mid-height")
+        if bank < south:
+            band[0] = max(band[0], high_box[3])
+            if high_box[3] > middle:
+                fail(f"bank {bank} reaches north of mid-height")
+        else:
+            band[1] = min(band[1], low_box[1])
+            if low_box[1] < middle:
+                fail(f"bank {bank} reaches south of mid-height")
         if bank_x is None:
             bank_x = low_box
         elif abs(low_box[0] - bank_x[0]) > site:
             fail(f"bank {bank} is not in the bank column")
+    if band[1] - band[0] < 2 * HALO:
+        fail(f"the band between the south and north banks is {band[1] - band[0]:.1f} um")
+    note(f"{bank_count} banks, {south} south of the band, band from {band[0]:.1f} to {band[1]:.1f} um")
     pool_low, pool_high, pool_channel = pair("u_pool_mem_lo.u_macro", "u_pool_mem_hi.u_macro", "pool")
     if not pool_low[3] <= middle <= pool_high[1]:
         fail("pool channel does not hold mid-height")
@@ -532,6 +550,7 @@ def check_layers(design, settings, limits):
 parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
 parser.add_argument("placed", nargs="?", default="build/layout/place_detail.def")
 parser.add_argument("--start", default="build/layout/floorplan.def", help="DEF of the floorplan, for the starting utilization")
+parser.add_argument("--banks", type=int, help="bank count that the layout must hold, by default the count found in it")
 parser.add_argument("--config", default="flow/config.tcl")
 parser.add_argument("--limits", default="signoff/zaffre_rda.limits.toml")
 arguments = parser.parse_args()
@@ -551,7 +570,7 @@ start = read_def(arguments.start) if arguments.start and os.path.exists(argument
 if start is None:
     fail(f"no DEF before placement at {arguments.start}")
 check_outline(placed, cells, start, SETTINGS)
-macros = check_macros(placed, cells)
+macros = check_macros(placed, cells, arguments.banks)
 check_keepouts(placed, cells)
 if macros:
     report_channels(placed, cells, macros["channels"])

@@ -18,9 +18,13 @@ set thread_count [setting THREADS 8]
 file mkdir $layout_dir
 
 # Kit views, read in place
+# The technology and cell LEFs come from the flow's platform, since sign-off reads those. The kit's own
+# technology LEF names the TopVia1 array rule viaTop1Array where the platform's has viagen56, and sign-off
+# cannot read a DEF whose supply vias name a rule that its technology lacks.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set free_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -60,6 +64,14 @@ set east_gap 40.0
 set band_min 100.0
 set mouth_depth 20.0
 set mouth_density 50
+
+# Bank layouts by bank count: banks south of the band, and the west spine's share of the spine width
+# With three banks the spines are only 181 um wide in all, and the east spine carries about three
+# times the west spine's north-south wires (157 against 50 for each bank), so it takes 70% of them.
+set bank_layouts {
+    3 {south 1 west_share 0.30}
+    4 {south 2 west_share 0.667}
+}
 
 # Pins
 set lane_pin_pitch 2.52

@@ -5,8 +5,16 @@ load_stage floorplan
 set block [ord::get_db_block]
 
 # Refuse a bank count that this floorplan is not drawn for
-if {$bank_count != 4} {
-    error "macros: the floorplan is drawn for BANK_COUNT = 4, not $bank_count; draw and review one for this count"
+# Three banks put bank 0 south of the band and banks 1 and 2 north of it, so that the band's
+# north edge meets the lane pins at mid-height and banks 0 and 2 lie equally far from the crossbar.
+if {![dict exists $bank_layouts $bank_count]} {
+    error "macros: the floorplan is drawn for BANK_COUNT = [join [dict keys $bank_layouts] { or }], not $bank_count; draw and review one for this count"
+}
+set south_count [dict get $bank_layouts $bank_count south]
+set west_spine_share [dict get $bank_layouts $bank_count west_share]
+set banks {}
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+    lappend banks $bank
 }
 
 # Find the macros by master and instance path
@@ -30,10 +38,10 @@ foreach inst [$block getInsts] {
         error "macros: $name ($master) has no place in the floorplan"
     }
 }
-if {[lsort -integer [dict keys $bank_macros]] ne {0 1 2 3}} {
-    error "macros: found banks [lsort [dict keys $bank_macros]] in the netlist, the floorplan needs 0 to 3"
+if {[lsort -integer [dict keys $bank_macros]] ne $banks} {
+    error "macros: found banks [lsort [dict keys $bank_macros]] in the netlist, BANK_COUNT = $bank_count needs $banks"
 }
-foreach bank {0 1 2 3} {
+foreach bank $banks {
     if {[llength [dict keys [dict get $bank_macros $bank]]] != 2} {
         error "macros: bank $bank lacks one of its two macros"
     }
@@ -43,7 +51,7 @@ foreach key {pool_hi pool_lo free fifo_hi fifo_lo} {
         error "macros: no $key macro in the netlist"
     }
 }
-puts "macros: 8 bank macros and 5 pool, free-list and FIFO macros found"
+puts "macros: [expr {2 * $bank_count}] bank macros and 5 pool, free-list and FIFO macros found"
 
 # Give each gate to the unit of the nearest register or macro that it feeds
 proc unit_of {name} {
@@ -144,26 +152,26 @@ proc unit_area_of {unit} {
     return [expr {[dict exists $::unit_area $unit] ? [dict get $::unit_area $unit] : 0.0}]
 }
 set bank_area 0.0
-foreach bank {0 1 2 3} {
+foreach bank $banks {
     set bank_area [expr {max($bank_area, [unit_area_of bank$bank])}]
 }
 set bank_channel [channel_for $bank_area $bank_width $bank_height 0.0]
 set pool_channel [channel_for [unit_area_of pool] $bank_width $bank_height 0.0]
 set fifo_channel [channel_for [unit_area_of fifo] $fifo_width $fifo_height $fifo_channel_min]
 set bank_pitch [expr {2 * $bank_height + $bank_channel}]
-set band [expr {$core_height - 4 * $bank_pitch}]
+set band [expr {$core_height - $bank_count * $bank_pitch}]
 puts [format "macros: bank channel %.2f um, pool channel %.2f um, FIFO channel %.2f um, mid-height band %.2f um" \
     $bank_channel $pool_channel $fifo_channel $band]
 if {$band < $band_min} {
-    error [format "macros: the four banks leave a band of %.1f um at mid-height, under %.1f um" $band $band_min]
+    error [format "macros: the %d banks leave a band of %.1f um, under %.1f um" $bank_count $band $band_min]
 }
 
-# Share the width left by the two macro columns between the spines, two thirds to the west
+# Share the width left by the two macro columns between the spines
 set spines [expr {$core_width - $bank_width - $fifo_width}]
 if {$spines < 6 * $macro_halo} {
     error [format "macros: the macro columns leave %.1f um for the spines" $spines]
 }
-set west_spine [expr {floor(2.0 * $spines / 3.0 / $site_width) * $site_width}]
+set west_spine [expr {floor($west_spine_share * $spines / $site_width) * $site_width}]
 set bank_x [expr {$core_llx + $west_spine}]
 puts [format "macros: west spine %.2f um, east spine %.2f um" $west_spine [expr {$spines - $west_spine}]]
 
@@ -181,17 +189,20 @@ proc put_macro {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# Place the banks as pairs facing across their channels, 0 and 1 south of mid-height
+# Place the banks as pairs facing across their channels, stacked from the south and north edges
 # The lower macro of a pair is mirrored so that its pin edge faces up into the channel.
-foreach bank {0 1 2 3} {
-    if {$bank < 2} {
+foreach bank $banks {
+    if {$bank < $south_count} {
         set base [snap_y [expr {$core_lly + $bank * $bank_pitch}]]
     } else {
-        set base [snap_y [expr {$core_ury - (4 - $bank) * $bank_pitch}]]
+        set base [snap_y [expr {$core_ury - ($bank_count - $bank) * $bank_pitch}]]
     }
     put_macro [dict get $bank_macros $bank lo] $bank_x $base MX
     put_macro [dict get $bank_macros $bank hi] $bank_x [expr {$base + $bank_height + $bank_channel}] R0
 }
+set band_south [expr {$core_lly + $south_count * $bank_pitch}]
+puts [format "macros: band from %.2f to %.2f um, mid-height at %.2f um" \
+    $band_south [expr {$band_south + $band}] [expr {$core_lly + 0.5 * $core_height}]]
 
 # Place the pool pair at mid-height against the east edge
 set pool_x [snap_x [expr {$core_urx - $bank_width}]]
@@ -254,7 +265,7 @@ proc open_mouths {left right bottom top} {
         $blockage setMaxDensity $::mouth_density
     }
 }
-foreach bank {0 1 2 3} {
+foreach bank $banks {
     set lower [[dict get $bank_macros $bank lo] getBBox]
     open_mouths $bank_x [expr {$bank_x + $bank_width}] \
         [ord::dbu_to_microns [$lower yMax]] [expr {[ord::dbu_to_microns [$lower yMax]] + $bank_channel}]

@@ -13,7 +13,7 @@ foreach master $macro_masters {
 read_def [file join $layout_dir $stage.def]
 
 # Draw cells, macros and pins, with the supply grid and rows left out
-save_image -width 1000 \
+save_image -width [setting PICTURE_WIDTH 1000] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} -display_option {Rows/* false} \
     $picture
