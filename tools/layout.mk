@@ -59,7 +59,7 @@ place: $(LAYOUT_DIR)/place_detail.odb
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb flow/check_floorplan.py
-	python3 flow/check_floorplan.py --start $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place_detail.def
+	python3 flow/check_floorplan.py --banks $(BANK_COUNT) --start $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place_detail.def
 
 # Picture of the placed design, drawn by OpenROAD, since the router draws none
 layout-picture: $(LAYOUT_DIR)/place_detail.odb flow/picture.tcl
