@@ -13,7 +13,7 @@ set design zaffre_rda
 set netlist [setting NETLIST build/synth/zaffre_rda.v]
 set sdc_file [setting SDC constraints/zaffre_rda.sdc]
 set layout_dir [setting LAYOUT_DIR build/layout]
-set bank_count [setting BANK_COUNT 4]
+set bank_count [setting BANK_COUNT 3]
 set thread_count [setting THREADS 8]
 file mkdir $layout_dir
 

@@ -1,7 +1,7 @@
 // Zaffre-RDA top level
 
 module zaffre_rda #(
-    parameter BANK_COUNT = 4
+    parameter BANK_COUNT = 3
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,

@@ -1,0 +1,70 @@
+# Zaffre-RDA build
+
+BUILD ?= build
+BANK_COUNT ?= 3
+THREADS ?= 8
+SIGNOFF_CONFIG = signoff/zaffre_rda.toml
+
+.PHONY: all help bench bench-build function early fpcheck ci signoff clean
+
+all: place
+
+help:
+	@echo "make bench      testbench runs in Verilator"
+	@echo "make synth      synthesis into $(BUILD)/synth"
+	@echo "make place      floorplan, scan, power grid and placement into $(BUILD)/layout"
+	@echo "make function   sign-off checks lock, design, bench and mutants"
+	@echo "make early      sign-off constraint checks on the placed design"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make latency    write-latency check"
+	@echo "make ci         everything that CI runs"
+
+include tools/tools.mk
+-include tools/layout.mk
+-include tools/bench.mk
+include mk/model.mk
+-include mk/latency.mk
+
+# Testbench in Verilator, one run for each entry of design.json
+BENCH_DIR = $(BUILD)/bench
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_SOURCES = $(shell grep -v '^+' tb/bench.f)
+
+bench-build: $(BENCH_DIR)/obj/Vzaffre_rda_tb
+
+$(BENCH_DIR)/obj/Vzaffre_rda_tb: $(wildcard rtl/*.v) $(wildcard tb/*.sv) tb/bench.f
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    -f tb/bench.f --top-module zaffre_rda_tb -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: bench-build
+	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-zA-Z0-9_\n' '_'); \
+	    timeout 120 $(BENCH_DIR)/obj/Vzaffre_rda_tb $$args +period_ns=8.7 > $(BENCH_DIR)/$$name.log 2>&1; \
+	    if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then pass=$$((pass+1)); echo "bench $$run: PASS"; \
+	    else fail=$$((fail+1)); echo "bench $$run: FAIL"; tail -n 5 $(BENCH_DIR)/$$name.log; fi; \
+	    grep -h '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
+	done; echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Sign-off groups that need only the sources
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+clean:
+	rm -rf $(BUILD)/*
+
+# Everything that CI runs, each step reported, with a count at the end
+CI_STEPS = function synth layout-gate place eqcheck-place early check-floorplan latency
+
+ci:
+	@passed=0; failed=0; for target in $(CI_STEPS); do \
+	    echo "=== ci: $$target"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed+1)); result=passed; \
+	    else failed=$$((failed+1)); result=FAILED; fi; \
+	    echo "=== ci: $$target $$result in $$(( $$(date +%s) - start )) s"; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Constraint and tap checks of sign-off on the placed design
+early: $(LAYOUT_DIR)/place_detail.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_detail.def -j $(THREADS) --out $(BUILD)/signoff/early
