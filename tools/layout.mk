@@ -1,7 +1,7 @@
 # Layout commands
 
 BUILD ?= build
-BANK_COUNT ?= 4
+BANK_COUNT ?= 3
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(BUILD)/synth/zaffre_rda.v

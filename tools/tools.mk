@@ -1,7 +1,7 @@
 # Synthesis and equivalence commands
 
 BUILD ?= build
-BANK_COUNT ?= 4
+BANK_COUNT ?= 3
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
