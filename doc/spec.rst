@@ -18,6 +18,29 @@ The ports and registers are listed in the interface description
 (*Zaffre-RDA interface*). This document gives the function, the formats, the
 pipeline, the floorplan and the clocking.
 
+Bank count
+----------
+
+``BANK_COUNT`` sets the number of banks, and with it the area. The plan
+allowed 3 to 5 banks after trial synthesis, whichever comes nearest the
+planned 31,000 cells. Trial synthesis at the slow corner gave these counts of
+logic cells (buffers and ties aside):
+
+.. table:: Trial synthesis
+
+   ==========  ===========  ======  ==============  ======
+   banks       logic cells  flops   cell area um2   macros
+   ==========  ===========  ======  ==============  ======
+   3           32,826       8,251   645,359         11
+   4           38,999       9,710   764,162         13
+   5           45,352       11,193  890,054         15
+   ==========  ===========  ======  ==============  ======
+
+The block is built with three banks, which is nearest the plan. It then holds
+11 macros: six for the buckets, two for the pool, one for the free list and
+two for the report FIFO. The RTL takes any count from 3 to 5, and the
+floorplan is drawn for three.
+
 Normal operation
 ----------------
 
@@ -328,9 +351,14 @@ by bank and bucket, with the newest link of each. A request starts its walk at
 the table's link when its chain is listed, else at its own link (DR-2).
 
 * A walk reads one entry a hop and spends two cycles a hop, since the pool's
-  read data is registered like a bank's. A hop's read that may not see a
-  recent write takes the newest of the three newest pool results for that
-  entry, as in a bank.
+  read data is registered like a bank's. A request's first cycle decides
+  between an acknowledgement, a bypass, an allocation and a walk, and the
+  first hop is read in the next cycle, so a walk of ``h`` hops takes
+  ``2h + 2`` cycles. Every hop read is therefore issued at least two edges
+  after the newest result was registered, after that result's write, and
+  the pool needs no bypass on its hop reads. The read of the next hop is
+  issued before the match is known, which keeps the match logic off the
+  macro address pins.
 * A matching entry is merged, written back and, when newly confirmed,
   reported.
 * At the end of the chain a new entry is taken from the free list, written
@@ -351,30 +379,47 @@ is therefore held by an outstanding credit, and the table has one entry for
 each credit, 4 x ``BANK_COUNT`` in all, so that it never fills (DR-16). Each bank's
 link-update buffer holds 4 updates for the same reason.
 
-The pool has the bank's merge loop. A request whose chain, key and box match
-the newest of the pool's last three results merges into that entry in the next
-cycle without a walk, but only when the walk that found the entry passed no
-entry of the same key nearer the head of the chain, and no allocation on that
-chain has happened since. The bypass therefore picks the entry that a walk
+A record that the bank sends to the pool writes its bucket back unchanged, so
+every merge result stays in the bank's bypass history. Link updates reach a
+bank in the order of their allocations, and each sets the bucket's link to an
+entry that links to the bucket's current head.
+
+The pool takes a request or an acknowledgement only while it holds a report
+credit of its own. The credit is taken with the item and comes back when the
+item ends without a result, or at the write stage when no report follows.
+The arbiter is round-robin, starting after the last bank served.
+
+The pool has the bank's merge loop. It keeps its newest result until the
+next result or a table clear. A request whose bank, bucket, key and box match
+that result merges into its entry in the next cycle without a walk, but only
+when the result came from an allocation, from an earlier bypass, or from a
+walk that passed no entry of the same key nearer the head of the chain. The bypass therefore picks the entry that a walk
 would pick, and the outcome never depends on timing (DR-17).
 
 Chained rate
 ~~~~~~~~~~~~
 
-Records that go to the pool share its single walker. A run of records for one
-pool entry that the bypass can take merges at one record per cycle. A record
-that walks takes two cycles a hop plus the arbiter's and merge cycles, and a
-hot defect held ``h`` hops down its chain is served at about ``1/(2h + 2)``
-records a cycle when the bypass cannot take it. The figure
-``pool_hot_per_cycle`` of the testbench's chaining run is the measured rate.
+Records that go to the pool share its single walker. A record that walks
+takes ``2h + 2`` cycles for ``h`` hops, so a hot defect that the bypass
+cannot take is served at about ``1/(2h + 2)`` records a cycle. A run of
+records for one pool entry that the bypass takes needs one pool cycle each,
+but each record holds one of its bank's 4 pool credits from issue until the
+pool has finished it, about 8 cycles. A hot defect held in the pool and fed
+by one bank is therefore served at up to 0.5 records a cycle, against one a
+cycle for a defect held in its bucket. The figure ``pool_hot_per_cycle`` of
+the testbench's ``chain`` run is the measured rate (0.500). Records of
+several banks that chain at once alternate at the pool, so the bypass seldom
+takes them and most of them walk.
 
 Free list
 ~~~~~~~~~
 
-The free list is a stack of pool indices in the single-port macro with its top
-held in a register, so an allocation never waits for the macro. Entries are
-only freed by a table clear, which writes index ``i`` at address ``i`` and
-sets the stack full.
+The free list is a stack of pool indices in the single-port macro with a
+prefetch buffer of four entries in front of it, so an allocation never waits
+for the macro. Entries are only freed by a table clear, which writes index
+``i`` at address ``i`` and sets the stack full. The first entry is ready three
+cycles after the clear ends, before any pool request can arrive, and one pop
+a cycle never finds the buffer empty early.
 
 Flush
 -----
@@ -395,6 +440,18 @@ flush, and a flush on both lanes on one edge is one flush. The block then
 4. copies the shadow registers to the live ones and opens the lanes.
 
 No entry and no link crosses a flush (DR-7).
+
+The drain decision must not come from idle flags that describe the cycle of
+the flush handshake or the one before it, since a record accepted beside the
+flush is then still on its way into the ingress stages. The sweep takes the
+flush request one cycle after the handshake and looks at the idle flags from
+the next edge on, two edges after the handshake. The bank pipeline model
+showed the clear running under a record when the decision came one edge
+earlier.
+
+Each lane takes a credit for every record at its pin and returns it at the
+next stage for configuration packets, flushes and reserved records, which do
+not enter the crossbar.
 
 Clocks, resets and modes
 ------------------------
@@ -441,7 +498,10 @@ pointer and its view of the read pointer at zero. The read side stays in reset
 until a synchronized acknowledgement shows that the write side has been held
 in reset, however short the report reset was (DR-18). The acknowledgement is a full handshake, so a second reset during the
 first is also stretched. ``rpt_tvalid`` stays low until the read side is out
-of reset and the FIFO holds a word.
+of reset and the FIFO holds a word. A report reset that starts while the
+previous handshake is still finishing is kept and served by a new
+handshake. A word that the FIFO accepts on the edge at which its write side
+is first held is lost with the rest of the FIFO's contents.
 
 Report FIFO
 ~~~~~~~~~~~
@@ -548,13 +608,13 @@ Derived sizes
    =================================  =========================================
    quantity                           value
    =================================  =========================================
-   buckets                            512 a bank, 2,048 at ``BANK_COUNT`` = 4
+   buckets                            512 a bank, 1,536 at ``BANK_COUNT`` = 3
    pool entries                       512
    report FIFO                        256 words
    lane buffer in the crossbar        8 records a lane
    bank queue                         4 records
    pool credits, report credits       4 of each a bank
-   pending-link table                 4 x ``BANK_COUNT`` entries
+   pending-link table                 4 x ``BANK_COUNT`` entries, 12 at three banks
    link-update buffer                 4 a bank
    report queue in the multiplexer    4 words for each bank and the pool
    table clear                        512 cycles
@@ -576,7 +636,7 @@ Units
    ``rda_config``            1        shadow and live registers
    ``rda_crossbar``          1        lane buffers, per-bank order and credits,
                                       transport registers
-   ``rda_bank``              4        queue, read issue, read-data register,
+   ``rda_bank``              3        queue, read issue, read-data register,
                                       merge loop with bypass, write-back,
                                       confirmation
    ``rda_merge``             1 a      overlap test, box union, bitmap OR, peak
@@ -588,7 +648,7 @@ Units
    ``rda_sweep``             1        drain, table clear, summary, live copy
    ``rda_report_mux``        1        report queues, inverse hash, summary
    ``rda_report_fifo``       1        dual-clock FIFO and AXI4-Stream output
-   ``rda_sram_2p512x32``     10       bank and pool macro wrapper
+   ``rda_sram_2p512x32``     8        bank and pool macro wrapper
    ``rda_sram_1p512x16``     1        free-list macro wrapper
    ``rda_sram_2p256x32``     2        FIFO macro wrapper
    ``rda_clock_gate``        17       wrapper of ``sg13g2_slgcp_1``
@@ -618,7 +678,10 @@ Unit interfaces
 Every channel between units is a one-cycle ``valid`` transfer without a
 ready, protected by credits. A credit comes back as a one-cycle pulse, and
 the sender starts with the full count after reset. All unit outputs are
-registered unless this table says otherwise.
+registered, except ``flush_at_pin``, the macro pins, and the free list's
+``free_pop`` (combinational, popping on the edge at which the pool takes the
+entry) and ``top_valid`` and ``top_index`` (from the prefetch buffer
+through a 4:1 multiplexer).
 
 .. table:: Channels
 
@@ -650,13 +713,19 @@ registered unless this table says otherwise.
   pulse for each dropped record. ``copy_live`` is a pulse after the clear.
 * ``lanes_open`` is a level from the sweep. A lane's ready also stays low
   from a flush handshake until the sweep has lowered ``lanes_open``.
+* The sweep acts on ``flush_req`` only while the lanes are open.
+  ``clear_active`` comes out of reset high, and ``copy_live`` follows the
+  taken summary, or the clear after reset, with the lanes opening one cycle
+  later. The drop counter counts in every state.
 * ``clear_active`` is high for the 512 cycles of a clear, with
   ``clear_addr`` counting from 0 to 511. Each bank writes an empty entry at
   ``clear_addr`` on port B, and the free list writes ``clear_addr`` at
   ``clear_addr``. The pool empties its table in the same period. After reset
   a clear starts at once, without a drain or a summary.
 * ``summary_valid`` is a level that ``summary_taken`` ends. The
-  multiplexer takes the summary only with all its queues empty.
+  multiplexer takes the summary only with all its queues empty and no report
+  arriving in that cycle, and takes it once for each rise of
+  ``summary_valid``.
 * ``idle`` is registered in every unit, and is high when the unit holds no
   record, request, acknowledgement, link update or report, and all its
   credits are home. The flush drain ends on the first cycle in which every
