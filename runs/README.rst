@@ -1,0 +1,25 @@
+Zaffre-RDA runs
+===============
+
+Each run that decided something has a record in this folder. Slack is at the
+slow corner (1.08 V, 125 C) with 5% derates and the func-mode constraints at
+8.70 ns unless the record says otherwise. Clocks are ideal until the clock
+tree is built.
+
+.. table:: Runs
+
+   ======================  ===============  =======  =======  ===============  ==========  =====  ==============
+   run                     stage reached    WNS ns   TNS ns   hold             overflow    DRC    core area mm2
+   ======================  ===============  =======  =======  ===============  ==========  =====  ==============
+   ``synth_bank_count``    synthesis        -1.76    -27.2    not timed        none        none   not placed
+   ``place_4banks``        placement        +0.768   0        not timed        not routed  none   4.741
+   ``floorplan_3banks``    placement        +0.919   0        22 misses,       1,803 [1]_  none   3.941
+                                                              -0.590 [2]_
+   ======================  ===============  =======  =======  ===============  ==========  =====  ==============
+
+.. [1] Tracks, from a scratch global route with 30% of every layer held back;
+   not a stage of the flow.
+.. [2] At the macro data inputs, before the early macro clock is built.
+
+The synthesis slack is the synthesis tool's own estimate with wire loads by
+fan-out and no repair, at four banks. DRC is not run before routing.
