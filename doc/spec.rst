@@ -534,29 +534,37 @@ the starting utilization of 0.53, at an aspect ratio of 1.6:1 with the west
 and east edges long. The figures are recomputed from each synthesis; see the
 floorplan section of the run records for the current outline.
 
-.. table:: Regions, for four banks
+.. table:: Regions, for three banks
 
    ============  ==========  ==================================================
    region        width       contents
    ============  ==========  ==================================================
-   west spine    ~160 um     lane pins at mid-height, lane 0 pin registers
-                             north of the middle and lane 1 south, transport
-                             registers and each bank's queue at its channel's
-                             west mouth
-   bank column   686 um      banks 0 and 1 south of mid-height and 2 and 3
-                             north, each a pair of 512x32 macros in R0 and MX
-                             with their pin edges facing across a channel that
-                             holds the bank's read, merge and write registers,
-                             and a band at mid-height for ingress,
-                             configuration, crossbar and sweep
-   east spine    ~80 um      confirmation and chain-request registers at each
+   west spine    54 um       lane pins at mid-height, bank queues at the
+                             channels' west mouths
+   bank column   686 um      bank 0 south of the mid-height band, banks 1 and 2
+                             north of it, each a pair of 512x32 macros in R0
+                             and MX with their pin edges facing across a
+                             channel of 180 um that holds the bank's read,
+                             merge and write registers, banks back to back
+   band          654 um      across the bank column, from just south of the
+   (height)                  lane pins: ingress, configuration, crossbar and
+                             sweep
+   east spine    127 um      confirmation and chain-request registers at each
                              channel's east mouth, pool arbiter and report
                              multiplexer
-   east column   703 um      pool pair at mid-height across its own channel,
-                             free-list macro north of it beside the east spine,
-                             report FIFO pair south of it with its channel's
-                             east end at the report pins
+   east column   703 um      pool pair centred on mid-height across its own
+                             channel, free-list macro north of it beside the
+                             east spine, report FIFO pair south of it with its
+                             channel's east end at the report pins
    ============  ==========  ==================================================
+
+The east spine carries about 157 north-south wires for each bank (pool
+requests, link updates, reports and their credits) against about 50 in the
+west spine (the record, its valid and its credit), so it takes 70% of the
+width that the two macro columns leave. The banks 0 and 2 channels lie
+947 um from mid-height and bank 1's 327 um, within the budgets of about
+1.2 mm from the crossbar and 1.1 mm to the pool. The derivation and the placed
+figures are in the run record *Three-bank floorplan*.
 
 Power grid
 ----------
