@@ -239,6 +239,11 @@ package rda_model_pkg;
             live_seed = shadow_seed;
         endfunction
 
+        // Every record so far has finished, so allocations to come cannot overtake them
+        function void settle();
+            allocating_banks = '0;
+        endfunction
+
         // Take the records accepted on one edge, lane 0 first
         function void accept_edge(bit valid0, logic [95:0] data0, bit valid1, logic [95:0] data1);
             bit flush;

@@ -9,10 +9,10 @@ module zaffre_rda_tb;
     // Clocks and resets
     real  core_period = 8.7;
     real  rpt_period = 10.0;
-    logic core_clk;
-    logic rpt_clk;
-    logic core_rst_n;
-    logic rpt_rst_n;
+    logic core_clk = 1'b0;
+    logic rpt_clk = 1'b0;
+    logic core_rst_n = 1'b0;
+    logic rpt_rst_n = 1'b0;
 
     // Design ports
     logic        det0_valid = 1'b0;
@@ -354,8 +354,10 @@ module zaffre_rda_tb;
         fail($sformatf("watchdog after %0d core cycles", core_cycle));
     end
 
-    // ------------------------------------------------------------------
     // Helpers
+
+    int found_x [$];
+    int found_y [$];
 
     task automatic core_cycles(int count);
         repeat (count) @(posedge core_clk);
@@ -399,6 +401,32 @@ module zaffre_rda_tb;
                 fail($sformatf("lanes still hold %0d and %0d records", lane0_queue.size(),
                                lane1_queue.size()));
         end
+    endtask
+
+    // Let every accepted record finish
+    task automatic settle(int cycles = 400);
+        wait_lanes_empty();
+        core_cycles(cycles);
+        model.settle();
+    endtask
+
+    // Chain new defects into empty buckets of bank 0 until the pool is full
+    task automatic fill_pool(int first_bucket, int first_key);
+        int bucket;
+        bucket = first_bucket;
+        while (model.pool_used < POOL_ENTRIES) begin
+            if (model.buckets[0][bucket].dies == 16'd0) begin
+                int room;
+                room = POOL_ENTRIES - model.pool_used;
+                find_colliding(0, bucket, model.live_seed, 5, first_key + bucket * 16);
+                send(bucket % 2, defect_at(found_x[0], found_y[0]).record(0, 1));
+                for (int i = 1; i < 5 && i <= room; i++)
+                    send(bucket % 2, defect_at(found_x[i], found_y[i]).record(1, 1));
+                wait_lanes_empty();
+            end
+            bucket = (bucket + 1) % BUCKETS;
+        end
+        wait_lanes_empty();
     endtask
 
     task automatic wait_ready(int limit = 3000);
@@ -500,9 +528,6 @@ module zaffre_rda_tb;
     endtask
 
     // Cells that share one bank and bucket under a seed
-    int found_x [$];
-    int found_y [$];
-
     function automatic void find_colliding(int bank, int bucket, logic [15:0] seed, int count,
                                            int first_key);
         found_x.delete();
@@ -575,7 +600,6 @@ module zaffre_rda_tb;
         rate = real'(accepted_detections - start_count) / real'(core_cycle - start_edge);
     endtask
 
-    // ------------------------------------------------------------------
     // Tests
 
     // Sustained two-lane traffic into different banks
@@ -632,6 +656,42 @@ module zaffre_rda_tb;
         if (rate < 1.0)
             fail($sformatf("hot-bucket rate %0.3f below 1.0", rate));
         wait_lanes_empty();
+
+        // One bucket hit again 1 to 4 records later, other buckets of the bank in between
+        clear_used();
+        find_spread(0, 16'd0, 16, 500);
+        begin
+            rda_defect filler [$];
+            rda_defect target;
+            for (int i = 4; i < 16; i++)
+                filler.push_back(defect_at(found_x[i], found_y[i]));
+            for (int distance = 1; distance <= 4; distance++) begin
+                target = defect_at(found_x[distance - 1], found_y[distance - 1]);
+                for (int die = 0; die < 4; die++) begin
+                    send(0, target.record(die, 10 + die));
+                    for (int k = 1; k < distance; k++)
+                        send(0, filler[(die * 3 + k) % 12].record(die + k, 5));
+                end
+            end
+            wait_lanes_empty();
+
+            // Four in a row, then a chaining record between hits on the bucket entry
+            target = defect_at(found_x[0] , found_y[0] + 1);
+            for (int die = 0; die < 4; die++)
+                send(0, target.record(die, 20 + die));
+            find_colliding(0, 7, 16'd0, 2, 90000);
+            target = defect_at(found_x[0], found_y[0]);
+            send(0, target.record(0, 30));
+            wait_lanes_empty();
+            core_cycles(20);
+            send(0, target.record(1, 31));
+            send(0, defect_at(found_x[1], found_y[1]).record(0, 32));
+            send(0, target.record(2, 33));
+            send(0, defect_at(found_x[1], found_y[1]).record(1, 34));
+            send(0, target.record(3, 35));
+            send(0, defect_at(found_x[1], found_y[1]).record(2, 36));
+            wait_lanes_empty();
+        end
         finish_test();
     endtask
 
@@ -748,6 +808,81 @@ module zaffre_rda_tb;
             wait_lanes_empty();
         end
 
+        // Two new defects back to back behind busy walks, then each again
+        find_colliding(1, 460, 16'd0, 3, 60000);
+        send(0, defect_at(found_x[0], found_y[0]).record(0, 1));
+        wait_lanes_empty();
+        core_cycles(40);
+        first = defect_at(found_x[1], found_y[1]);
+        second = defect_at(found_x[2], found_y[2]);
+        for (int i = 0; i < 24; i++)
+            send(1, busy[(i % (BANK_COUNT - 1)) * 5 + 1].record(i % 16, 5));
+        core_cycles(4);
+        send(0, first.record(0, 50));
+        send(0, second.record(0, 51));
+        core_cycles(30);
+        send(0, second.record(1, 52));
+        send(0, first.record(1, 53));
+        wait_lanes_empty();
+        send(0, second.record(2, 54));
+        send(0, first.record(2, 55));
+        wait_lanes_empty();
+
+        // One new defect twice in a row behind busy walks
+        find_colliding(1, 461, 16'd0, 2, 61000);
+        send(0, defect_at(found_x[0], found_y[0]).record(0, 1));
+        wait_lanes_empty();
+        core_cycles(40);
+        first = defect_at(found_x[1], found_y[1]);
+        for (int i = 0; i < 24; i++)
+            send(1, busy[(i % (BANK_COUNT - 1)) * 5 + 2].record(i % 16, 5));
+        core_cycles(4);
+        send(0, first.record(0, 60));
+        send(0, first.record(1, 61));
+        wait_lanes_empty();
+        core_cycles(30);
+        send(0, first.record(2, 62));
+        wait_lanes_empty();
+
+        // Four new defects into one bucket on consecutive edges behind busy walks
+        begin
+            rda_defect four [$];
+            find_colliding(1, 462, 16'd0, 5, 62000);
+            send(0, defect_at(found_x[0], found_y[0]).record(0, 1));
+            wait_lanes_empty();
+            core_cycles(40);
+            for (int i = 1; i < 5; i++)
+                four.push_back(defect_at(found_x[i], found_y[i]));
+            for (int i = 0; i < 24; i++)
+                send(1, busy[(i % (BANK_COUNT - 1)) * 5 + 3].record(i % 16, 5));
+            core_cycles(4);
+            for (int i = 0; i < 4; i++)
+                send(0, four[i].record(0, 70 + i));
+            wait_lanes_empty();
+            for (int die = 1; die < 3; die++) begin
+                for (int i = 0; i < 4; i++)
+                    send(0, four[i].record(die, 70 + i));
+            end
+            wait_lanes_empty();
+        end
+
+        // A link update seen only through the macro, after the bypass history has aged out
+        find_colliding(1, 463, 16'd0, 3, 63000);
+        send(0, defect_at(found_x[0], found_y[0]).record(0, 1));
+        first = defect_at(found_x[1], found_y[1]);
+        second = defect_at(found_x[2], found_y[2]);
+        send(0, first.record(0, 80));
+        wait_lanes_empty();
+        core_cycles(20);
+        send(0, second.record(0, 81));
+        wait_lanes_empty();
+        core_cycles(20);
+        send(0, first.record(1, 82));
+        send(0, second.record(1, 83));
+        send(0, first.record(2, 84));
+        send(0, second.record(2, 85));
+        wait_lanes_empty();
+
         // A hot defect held three hops down its chain
         find_colliding(2, 200, 16'd0, 4, 12000);
         send(0, defect_at(found_x[0], found_y[0]).record(0, 1));
@@ -774,7 +909,16 @@ module zaffre_rda_tb;
                  1.0 / real'(2 * depth + 2));
         if (rate < 0.9 / real'(2 * depth + 2))
             fail($sformatf("pool hot rate %0.3f below the walk rate of %0d hops", rate, depth));
+
+        // The bypass may take this run, for which one record a cycle is stated
+        if (rate < 1.0)
+            $display("[%0t] chain: note: pool hot rate %0.3f is below one record a cycle", $time, rate);
         wait_lanes_empty(40000);
+
+        // No pool entry was lost: the model's free entries all allocate without a drop
+        settle();
+        $display("[%0t] chain: filling the %0d free pool entries", $time, POOL_ENTRIES - model.pool_used);
+        fill_pool(20, 80000);
         finish_test();
     endtask
 
@@ -831,6 +975,54 @@ module zaffre_rda_tb;
         send(0, chained[4].record(2, 9));
         send(1, chained[4].record(3, 9));
         send(0, chained[0].record(3, 9));
+        wait_lanes_empty();
+
+        // With the pool full, two banks on one edge: a pool entry merges, a new defect drops
+        begin
+            rda_defect other_base;
+            rda_defect other_new;
+            settle();
+            find_colliding(1, 9, 16'd0, 2, 71000);
+            other_base = defect_at(found_x[0], found_y[0]);
+            other_new = defect_at(found_x[1], found_y[1]);
+            send(1, other_base.record(0, 9));
+            wait_lanes_empty();
+            settle();
+            send_pair(chained[1].record(4, 9), other_new.record(0, 9));
+            send_pair(other_new.record(1, 9), chained[1].record(5, 9));
+            wait_lanes_empty();
+        end
+        flush(0);
+        wait_lanes_empty();
+        wait_ready();
+
+        // A chaining allocation on the edge before a flush and on the flush edge
+        for (int i = 0; i < 2; i++) begin
+            send(0, bases[i].record(0, 9));
+            wait_lanes_empty();
+            core_cycles(20);
+            if (i == 0) begin
+                send(0, chained[i * 5].record(0, 9));
+                send(0, flush_record());
+            end else begin
+                send_pair(flush_record(), chained[i * 5].record(0, 9));
+            end
+            wait_lanes_empty();
+            wait_ready();
+        end
+
+        // The free list is whole again: 512 chained without a drop, then the bucket takes a new entry
+        for (int i = 0; i < bases.size(); i++)
+            send(i % 2, bases[i].record(6, 9));
+        for (int round = 0; round < 4; round++) begin
+            for (int bucket = 0; bucket < 128; bucket++)
+                send(bucket % 2, chained[bucket * 5 + round].record(6, 9));
+        end
+        wait_lanes_empty(60000);
+        if (model.pool_used != 512 || model.dropped != 0)
+            fail("pool_full second refill set-up is wrong");
+        for (int i = 0; i < 8; i++)
+            send(i % 2, chained[i * 5 + 1].record(7, 9));
         wait_lanes_empty();
 
         // Drops past the top of the 16-bit counter
@@ -936,6 +1128,26 @@ module zaffre_rda_tb;
         send_pair(flush_record(), chain[0].record(3, 91, 1, 40'd0));
         wait_lanes_empty();
         wait_ready();
+
+        // The same with the lanes swapped, then with the detection one edge ahead
+        for (int i = 0; i < 2; i++) begin
+            for (int die = 0; die < 3; die++)
+                send(die % 2, early[i].record(die, 30, 1, die == 2 ? origin2 : 40'd0));
+            wait_lanes_empty();
+            core_cycles(20);
+            if (i == 0) begin
+                send_pair(early[i].record(3, 31, 1, 40'd0), flush_record());
+            end else begin
+                send(0, early[i].record(3, 31, 1, 40'd0));
+                send(0, flush_record());
+            end
+            wait_lanes_empty();
+            wait_ready();
+
+            // One more die in the new table is a single die again
+            send(1, early[i].record(4, 32, 1, 40'd0));
+            wait_lanes_empty();
+        end
 
         // Chain walks in flight at a flush, at several distances
         for (int gap = 0; gap < 4; gap++) begin
@@ -1385,6 +1597,38 @@ module zaffre_rda_tb;
                 send(i % 2, defects[i].record(die + 3, die));
         end
         wait_lanes_empty();
+
+        // Pool entries cross their threshold with the report stream held
+        flush(0);
+        wait_lanes_empty();
+        wait_ready();
+        tready_percent = 100;
+        defects.delete();
+        for (int b = 0; b < BANK_COUNT; b++) begin
+            for (int bucket = 0; bucket < 50; bucket++) begin
+                find_colliding(b, 200 + bucket, 16'd0, 3, 100000 + bucket * 40);
+                for (int i = 0; i < 3; i++)
+                    defects.push_back(defect_at(found_x[i], found_y[i]));
+            end
+        end
+        for (int die = 0; die < 2; die++) begin
+            for (int i = 0; i < defects.size(); i++)
+                send(i % 2, defects[i].record(die, 5));
+        end
+        wait_lanes_empty();
+        tready_low = 1;
+        for (int i = 0; i < defects.size(); i++)
+            send(i % 2, defects[i].record(2, 6));
+        for (int i = 0; i < defects.size(); i++)
+            send(i % 2, defects[(i * 7) % defects.size()].record(3 + i % 13, 7));
+        core_cycles(3000);
+        stalled_count = accepted_detections;
+        core_cycles(1000);
+        if (accepted_detections != stalled_count)
+            fail("lanes still took records with the report stream held behind the pool");
+        $display("[%0t] backpressure: pool reports held, %0d reports owed", $time, board.outstanding());
+        tready_low = 0;
+        wait_lanes_empty();
         finish_test();
     endtask
 
@@ -1446,7 +1690,6 @@ module zaffre_rda_tb;
         finish_test();
     endtask
 
-    // ------------------------------------------------------------------
     // Run the test named by +test
 
     initial begin
