@@ -5,7 +5,7 @@ BANK_COUNT ?= 3
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/zaffre_rda.toml
 
-.PHONY: all help bench bench-build function early fpcheck ci signoff clean
+.PHONY: all help bench bench-build function early ci clean
 
 all: place
 
@@ -55,7 +55,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Everything that CI runs, each step reported, with a count at the end
-CI_STEPS = function synth layout-gate place eqcheck-place early check-floorplan latency
+CI_STEPS = function synth layout-gate place eqcheck-place early check-floorplan latency latency-fault
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \
