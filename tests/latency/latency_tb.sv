@@ -4,10 +4,11 @@
 
 module latency_tb;
 
-    localparam BANK_COUNT = 4;
+    localparam BANK_COUNT = 3;
     localparam LIMIT = 12;
     localparam SINGLE_COUNT = 16;
     localparam PAIRED_ROWS = 4;
+    localparam PAIRED_COUNT = 64;
     localparam WATCHDOG = 20000;
 
     reg         core_clk = 1'b0;
@@ -110,11 +111,17 @@ module latency_tb;
     reg     took0 = 1'b0;
     reg     took1 = 1'b0;
     reg     failed = 1'b0;
+    reg     chosen [0:BANK_COUNT-1][0:511];
+    reg [95:0] lane0_cells [0:PAIRED_COUNT-1];
+    reg [95:0] lane1_cells [0:PAIRED_COUNT-1];
+    integer lane0_count;
+    integer lane1_count;
 
     initial begin
         for (int b = 0; b < BANK_COUNT; b++) begin
             for (int i = 0; i < 512; i++) begin
                 handshake_cycle[b][i] = -1;
+                chosen[b][i] = 1'b0;
             end
         end
     end
@@ -256,24 +263,41 @@ module latency_tb;
         end
         $display("latency: %0d single detections sent, %0d written", SINGLE_COUNT, written);
 
-        // Send two detections a cycle, lane 0 to banks 0 and 1, lane 1 to banks 2 and 3
-        fork
-            begin
-                for (int row = 1; row <= PAIRED_ROWS; row++) begin
-                    for (int column = 0; column < 32; column++) begin
-                        if (column[1] == 1'b0) begin
-                            send0(detection(column, row));
-                        end
+        // Send two detections a cycle, the lanes always on different banks
+        lane0_count = 0;
+        lane1_count = 0;
+        for (int row = 1; row <= PAIRED_ROWS * 2 && lane1_count < PAIRED_COUNT; row++) begin
+            for (int column = 0; column < 64 && lane1_count < PAIRED_COUNT; column++) begin
+                integer bank;
+                reg [8:0] bucket;
+                bank = record_bank(detection(column, row));
+                bucket = record_bucket(detection(column, row));
+                if (!chosen[bank][bucket]) begin
+                    if (lane0_count < PAIRED_COUNT && bank == lane0_count % BANK_COUNT) begin
+                        chosen[bank][bucket] = 1'b1;
+                        lane0_cells[lane0_count] = detection(column, row);
+                        lane0_count = lane0_count + 1;
+                    end else if (lane1_count < lane0_count && bank == (lane1_count + 1) % BANK_COUNT) begin
+                        chosen[bank][bucket] = 1'b1;
+                        lane1_cells[lane1_count] = detection(column, row);
+                        lane1_count = lane1_count + 1;
                     end
                 end
             end
+        end
+        if (lane0_count != PAIRED_COUNT || lane1_count != PAIRED_COUNT) begin
+            $display("latency: FAIL, found %0d and %0d paired cells, wanted %0d", lane0_count, lane1_count, PAIRED_COUNT);
+            failed = 1'b1;
+        end
+        fork
             begin
-                for (int row = 1; row <= PAIRED_ROWS; row++) begin
-                    for (int column = 0; column < 32; column++) begin
-                        if (column[1] == 1'b1) begin
-                            send1(detection(column, row));
-                        end
-                    end
+                for (int n = 0; n < lane0_count; n++) begin
+                    send0(lane0_cells[n]);
+                end
+            end
+            begin
+                for (int n = 0; n < lane1_count; n++) begin
+                    send1(lane1_cells[n]);
                 end
             end
         join
