@@ -2,6 +2,7 @@
 
 module rda_report_fifo (
     input  wire        core_clk,
+    input  wire        core_rst_n,
     input  wire        wr_valid,
     input  wire [63:0] wr_data,
     output wire        wr_ready,
@@ -100,8 +101,16 @@ module rda_report_fifo (
     wire write_hold = request_seen & ~scan_en;
     wire read_hold = ~scan_en & (~rst_pin_q | pending | request | acknowledge_seen);
 
+    // Acknowledge on the write side
+    // The core reset only holds the acknowledgement low, which delays it and
+    // so lengthens a report reset. It gives the handshake a known start after
+    // power-up, since none of its other registers has a reset of its own.
     always @(posedge core_clk) begin
-        acknowledge <= request_seen;
+        if (!core_rst_n) begin
+            acknowledge <= 1'b0;
+        end else begin
+            acknowledge <= request_seen;
+        end
     end
 
     // Write side
@@ -214,7 +223,7 @@ module rda_report_fifo (
         end
         if (out_load) begin
             out_data <= out_source;
-            out_last <= out_source[63:62] == 2'b00;
+            out_last <= (skid_valid | rdata_valid) & (out_source[63:62] == 2'b00);
         end
     end
 

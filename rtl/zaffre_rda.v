@@ -421,6 +421,7 @@ module zaffre_rda #(
 
     rda_report_fifo u_report_fifo (
         .core_clk      (core_clk),
+        .core_rst_n    (core_rst_q_n),
         .wr_valid      (fifo_wr_valid),
         .wr_data       (fifo_wr_data),
         .wr_ready      (fifo_wr_ready),
