@@ -13,6 +13,8 @@ help:
 	@echo "make bench      testbench runs in Verilator"
 	@echo "make synth      synthesis into $(BUILD)/synth"
 	@echo "make place      floorplan, scan, power grid and placement into $(BUILD)/layout"
+	@echo "make route      clock trees, routing, fill and extracted timing into $(BUILD)/layout"
+	@echo "make gds        the routed layout streamed to GDS"
 	@echo "make function   sign-off checks lock, design, bench and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
 	@echo "make model      protocol models (outside CI)"
@@ -24,6 +26,8 @@ include tools/tools.mk
 -include tools/bench.mk
 include mk/model.mk
 -include mk/latency.mk
+-include mk/scan.mk
+-include tools/xcheck.mk
 
 # Testbench in Verilator, one run for each entry of design.json
 BENCH_DIR = $(BUILD)/bench
