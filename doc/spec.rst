@@ -486,7 +486,13 @@ credits, the pool's queues and table, the report multiplexer's queues, the
 drop counter and every configuration register. Reports that were still in the
 multiplexer's queues are lost. Reports already in the FIFO are kept and are
 delivered exactly once, because the FIFO belongs to the report reset. After
-reset the table is cleared and the lanes open 512 cycles later.
+reset the table is cleared and the lanes open 512 cycles later. Of the FIFO,
+only the write side's acknowledgement of the report-reset handshake takes
+the core reset, which holds it low. That delays an acknowledgement, and so
+lengthens a report reset that meets a core reset, and gives the handshake a
+known state once both resets have been applied after power-up. Apply both
+resets together after power-up, for at least eight cycles of the slower
+clock.
 
 Report reset alone
 ~~~~~~~~~~~~~~~~~~
