@@ -15,7 +15,7 @@ help:
 	@echo "make place      floorplan, scan, power grid and placement into $(BUILD)/layout"
 	@echo "make route      clock trees, routing, fill and extracted timing into $(BUILD)/layout"
 	@echo "make gds        the routed layout streamed to GDS"
-	@echo "make function   sign-off checks lock, design, bench and mutants"
+	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make latency    write-latency check"
@@ -53,13 +53,13 @@ bench: bench-build
 
 # Sign-off groups that need only the sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 clean:
 	rm -rf $(BUILD)/*
 
 # Everything that CI runs, each step reported, with a count at the end
-CI_STEPS = function synth layout-gate place eqcheck-place early check-floorplan latency latency-fault
+CI_STEPS = function synth layout-gate place eqcheck-place early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \
