@@ -130,16 +130,17 @@ package rda_model_pkg;
             ext_y = span_y;
         endfunction
 
-        // Build a detection that bins to this cell_bits and box
-        function logic [95:0] record(int die, int peak, int shift = 0, logic [39:0] origin = '0);
+        // Build a detection that bins to this cell_bits and box, offset pixels into its first bin
+        function logic [95:0] record(int die, int peak, int shift = 0, logic [39:0] origin = '0,
+                                     int offset = 0);
             int          unit;
             logic [19:0] x;
             logic [19:0] y;
             int          width;
             int          height;
             unit = 1 << (shift + 5);
-            x = 20'((cell_x * 4 + low_x) * unit) + origin[19:0];
-            y = 20'((cell_y * 4 + low_y) * unit) + origin[39:20];
+            x = 20'((cell_x * 4 + low_x) * unit + offset) + origin[19:0];
+            y = 20'((cell_y * 4 + low_y) * unit + offset) + origin[39:20];
             width = ext_x * unit;
             height = ext_y * unit;
             if (width > 255)

@@ -587,6 +587,101 @@ module zaffre_rda_tb;
         return moved;
     endfunction
 
+    // Allocate pool entries in bank 2 until the pool holds at least a count
+    task automatic grow_pool(int count, int first_bucket, int first_key);
+        int bucket;
+        bucket = first_bucket;
+        while (model.pool_used < count) begin
+            if (model.buckets[2][bucket].dies == 16'd0) begin
+                find_colliding(2, bucket, model.live_seed, 5, first_key + bucket * 16);
+                for (int i = 0; i < 5; i++)
+                    send(bucket % 2, defect_at(found_x[i], found_y[i]).record(0, 1));
+                wait_lanes_empty();
+            end
+            bucket = (bucket + 1) % BUCKETS;
+        end
+    endtask
+
+    // Up to four chains of one bank pending at once, stale records for some of them, and a
+    // second allocation on a chain that is still listed, all behind long walks of the other banks
+    task automatic pending_chains(int bank, int first_bucket, int first_key);
+        rda_defect walkers [$];
+        rda_defect bases [$];
+        rda_defect fresh [$];
+        rda_defect again [$];
+        rda_defect extra [$];
+
+        // Five-deep chains in the other banks, walked to their far end
+        for (int other = 0; other < BANK_COUNT; other++) begin
+            if (other != bank) begin
+                find_colliding(other, first_bucket, model.live_seed, 5, first_key + other * 300);
+                for (int i = 0; i < 5; i++)
+                    send(1, defect_at(found_x[i], found_y[i]).record(0, 5));
+                walkers.push_back(defect_at(found_x[1], found_y[1]));
+            end
+        end
+
+        // Four buckets of the bank, each holding one entry
+        for (int i = 0; i < 4; i++) begin
+            find_colliding(bank, first_bucket + 1 + i, model.live_seed, 4, first_key + 1000 + i * 300);
+            bases.push_back(defect_at(found_x[0], found_y[0]));
+            fresh.push_back(defect_at(found_x[1], found_y[1]));
+            again.push_back(defect_at(found_x[2], found_y[2]));
+            extra.push_back(defect_at(found_x[3], found_y[3]));
+            send(0, bases[i].record(0, 5));
+        end
+        wait_lanes_empty();
+        core_cycles(60);
+        $display("[%0t] chain: pending chains in bank %0d, pool holds %0d", $time, bank, model.pool_used);
+
+        // Two new defects, each followed at once by its next die
+        for (int i = 0; i < 40; i++)
+            send(1, walkers[i % walkers.size()].record(1 + i % 15, 5));
+        core_cycles(4);
+        send(0, fresh[0].record(0, 10));
+        send(0, fresh[0].record(1, 11));
+        send(0, fresh[1].record(0, 12));
+        send(0, fresh[1].record(1, 13));
+        wait_lanes_empty();
+        core_cycles(60);
+
+        // Three new defects, then the second one again before its link can arrive
+        for (int i = 0; i < 40; i++)
+            send(1, walkers[i % walkers.size()].record(i % 16, 5));
+        core_cycles(4);
+        send(0, again[0].record(0, 14));
+        send(0, again[1].record(0, 15));
+        send(0, again[2].record(0, 16));
+        send(0, again[1].record(1, 17));
+        wait_lanes_empty();
+        core_cycles(60);
+
+        // Four allocations on four buckets, then a second one on each of two listed chains
+        for (int i = 0; i < 40; i++)
+            send(1, walkers[i % walkers.size()].record((i + 3) % 16, 5));
+        core_cycles(4);
+        send(0, fresh[2].record(0, 18));
+        send(0, fresh[3].record(0, 19));
+        send(0, extra[0].record(0, 20));
+        send(0, extra[1].record(0, 21));
+        send(0, extra[2].record(0, 22));
+        send(0, fresh[2].record(1, 23));
+        send(0, extra[3].record(0, 24));
+        send(0, fresh[3].record(1, 25));
+        wait_lanes_empty();
+        core_cycles(60);
+
+        // Each new defect on three more dies, which confirms every one of them
+        for (int die = 2; die < 5; die++) begin
+            for (int i = 0; i < 4; i++) begin
+                send(i % 2, fresh[i].record(die, 30 + die));
+                send((i + 1) % 2, again[i].record(die, 40 + die));
+                send(i % 2, extra[i].record(die, 50 + die));
+            end
+        end
+        wait_lanes_empty();
+    endtask
+
     // Rate of detections over a window of edges
     task automatic measure_rate(int settle, int window, output real rate);
         longint start_count;
@@ -915,6 +1010,43 @@ module zaffre_rda_tb;
             $display("[%0t] chain: note: pool hot rate %0.3f is below one record a cycle", $time, rate);
         wait_lanes_empty(40000);
 
+        // Two entries of one cell in a chain, the nearer one passed by a walk that merges into
+        // the farther one. A record that overlaps both must still go to the nearer one.
+        for (int depth_case = 0; depth_case < 2; depth_case++) begin
+            rda_defect far;
+            rda_defect near;
+            rda_defect wide;
+            find_colliding(2, 240 + depth_case, 16'd0, 3, 14000 + depth_case * 500);
+            send(0, defect_at(found_x[0], found_y[0]).record(0, 1));
+            far = defect_at(found_x[1], found_y[1], 3, 0, 0, 0);
+            near = defect_at(found_x[1], found_y[1], 0, 0, 0, 0);
+            wide = defect_at(found_x[1], found_y[1], 0, 0, 3, 0);
+            send(0, far.record(0, 2));
+            if (depth_case == 1)
+                send(0, defect_at(found_x[2], found_y[2]).record(0, 3));
+            send(0, near.record(1, 4));
+            wait_lanes_empty();
+            core_cycles(40);
+            send(0, far.record(2, 5));
+            send(0, wide.record(3, 6));
+            send(0, near.record(4, 7));
+            wait_lanes_empty();
+            core_cycles(40);
+            send(0, far.record(5, 8));
+            send(1, far.record(6, 9));
+            wait_lanes_empty();
+        end
+
+        // Pending chains once the pool holds more than 128 entries, so that their pool indices
+        // take both values of the upper bits
+        settle();
+        grow_pool(140, 300, 30000);
+        settle();
+        pending_chains(0, 150, 20000);
+        pending_chains(1, 170, 24000);
+        pending_chains(0, 190, 26000);
+        pending_chains(2, 210, 28000);
+
         // No pool entry was lost: the model's free entries all allocate without a drop
         settle();
         $display("[%0t] chain: filling the %0d free pool entries", $time, POOL_ENTRIES - model.pool_used);
@@ -1195,6 +1327,39 @@ module zaffre_rda_tb;
         for (int die = 3; die < 7; die++)
             send(die % 2, early[0].record(die, 20, 1, 40'd0));
         wait_lanes_empty();
+
+        // Program every origin with low bits set, then confirm one cell for each die from a
+        // detection at the first and at the last pixel of its bin. An origin bit that is lost or
+        // stuck moves that detection into the next or previous bin and changes the report.
+        begin
+            logic [39:0] origins [16];
+            int          unit;
+            for (int die = 0; die < 16; die++) begin
+                origins[die] = {20'(20'h03c35 + die * 20'h00f0f), 20'(20'h09a5d + die * 20'h01111)};
+                set_register(die % 2, die, origins[die]);
+            end
+            set_register(0, 'h12, 40'd2);
+            wait_lanes_empty();
+            flush(1);
+            wait_lanes_empty();
+            wait_ready();
+            unit = 1 << (int'(model.live_bin_shift) + 5);
+            $display("[%0t] config_flush: origins live, die 2 at %05h %05h, bins of %0d pixels", $time,
+                     model.live_origin[2][19:0], model.live_origin[2][39:20], unit);
+            for (int die = 0; die < 16; die++) begin
+                for (int edge_side = 0; edge_side < 2; edge_side++) begin
+                    rda_defect probe;
+                    int        partner;
+                    partner = (die + 1 + edge_side) % 16;
+                    probe = defect_at(3000 + die * 2 + edge_side, 2100 + die, 1, 2, 0, 0);
+                    send(die % 2, probe.record(partner, 40, int'(model.live_bin_shift),
+                                               origins[partner], unit / 2));
+                    send(die % 2, probe.record(die, 41, int'(model.live_bin_shift), origins[die],
+                                               edge_side == 0 ? 0 : unit - 1));
+                end
+            end
+            wait_lanes_empty();
+        end
         finish_test();
     endtask
 
