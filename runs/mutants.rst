@@ -1,0 +1,63 @@
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic and
+runs the twelve testbench runs on each. The first draw left four survivors.
+The testbench was then extended (see the commit that catches the
+origin-bit mutant), and one of them is now caught.
+
+.. table:: Mutant check
+
+   ================================  ============  ============
+   figure                            first draw    after
+   ================================  ============  ============
+   caught, all modules               27 of 30      28 of 30
+   caught, control logic             19 of 20      19 of 20
+   verdict                           pass          pass
+   ================================  ============  ============
+
+.. table:: Survivors
+
+   ======  ===========================================  =========================================
+   number  change                                       outcome
+   ======  ===========================================  =========================================
+   7       ``u_config`` origin of die 2, bit 4 stuck    caught by ``config_flush``, which now
+           at 0                                         programs every origin with its low bits
+                                                        set and places detections at both ends of
+                                                        a bin
+   17      bit 7 of the pending-link table's newest     survives; see below
+           link inverted in the table lookup
+   30      the pool's flag "walk passed an entry of     survives; see below
+           the same key" inverted outside the start
+           of a walk and the step to the next entry
+   93      a pending-table slot taken even when the     survives; see below
+           chain is listed or the slot is in use
+   ======  ===========================================  =========================================
+
+Mutant 30 inverts the flag on every cycle that neither starts a walk nor
+steps to the next entry, and writes its complement on a step. A walk always
+has exactly two such cycles before each compare cycle, so the two inversions
+cancel, and the flag is read only in compare cycles. No input can make the
+mutant differ at an output.
+
+Mutants 17 and 93 only act in the fourth pending-table slot of one bank
+(slot 7 of bank 1, and slot 3 of bank 0). That slot is taken only while the
+bank's other three slots are in use, and each slot in use holds one of the
+bank's four pool credits until its acknowledgement is taken. All four
+credits are then out and no other record of that bank is in flight. The link
+update of the fourth chain reaches the bank one edge after the allocation and
+goes ahead of queued records, and the first credit comes back two edges after
+it at the earliest, so the chain's acknowledgement always precedes any later
+request of that bank on its ordered channel and frees the slot first. No
+request that walks or allocates ever finds the fourth slot in use. Mutant 17
+changes only the walk start of such a request, and mutant 93 only writes into
+that slot while it is free. This holds only because a bank has as many
+pending-table slots as pool credits.
+
+A probe outside the testbench, which reached inside the design, confirmed
+this in simulation. The fourth slot was in use for 168, 84 and 84 cycles
+(banks 0, 1 and 2) in ``chain`` and 3,072 cycles (bank 0) in ``pool_full``,
+no request that walks or allocates found it in use, and over 3,399 and 4,647
+compare cycles a copy of the mutant-30 logic never differed from the real
+flag. Sign-off's own proof of these three did not finish within its time
+limit, so it keeps listing them as survivors; the bars pass with them.
