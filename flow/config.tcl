@@ -33,7 +33,12 @@ set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+    lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
 set rc_script [setting RC_SCRIPT $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # Scan twins of the kit's flops
 set scan_twins {
@@ -57,6 +62,9 @@ set track_pitch_y 0.42
 
 # Macros
 set macro_halo 10.0
+# Stacked bank pairs stand one row apart, because the SRAMs' Metal2 and NWell reach their edges and
+# abutted macros break the kit's spacing rules M2.b and NW.b1 (1.8 um between NWells).
+set pair_gap 3.78
 set channel_share 0.8
 set channel_density 0.6
 set fifo_channel_min 80.0
@@ -93,6 +101,20 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density [setting PLACE_DENSITY 0.60]
 
+# Clock trees and repair
+set clock_cluster_size 8
+set clock_skew_limit 0.15
+set macro_clock_lead 0.42
+set setup_margin 0.15
+set hold_margin 0.03
+set macro_hold_margin 0.10
+
+# Routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_master sg13g2_antennanp
+set antenna_margin 30
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Scan chains
 set core_chains 8
 set report_chains 1
@@ -116,6 +138,19 @@ proc read_timing {} {
 proc load_stage {stage} {
     set_thread_count $::thread_count
     read_libraries
+    read_db [file join $::layout_dir $stage.odb]
+}
+
+# Open a stage with the slow and the fast corner loaded
+proc load_stage_corners {stage} {
+    set_thread_count $::thread_count
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
     read_db [file join $::layout_dir $stage.odb]
 }
 

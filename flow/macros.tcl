@@ -159,7 +159,9 @@ set bank_channel [channel_for $bank_area $bank_width $bank_height 0.0]
 set pool_channel [channel_for [unit_area_of pool] $bank_width $bank_height 0.0]
 set fifo_channel [channel_for [unit_area_of fifo] $fifo_width $fifo_height $fifo_channel_min]
 set bank_pitch [expr {2 * $bank_height + $bank_channel}]
-set band [expr {$core_height - $bank_count * $bank_pitch}]
+set north_count [expr {$bank_count - $south_count}]
+set pair_gaps [expr {max(0, $south_count - 1) + max(0, $north_count - 1)}]
+set band [expr {$core_height - $bank_count * $bank_pitch - $pair_gaps * $pair_gap}]
 puts [format "macros: bank channel %.2f um, pool channel %.2f um, FIFO channel %.2f um, mid-height band %.2f um" \
     $bank_channel $pool_channel $fifo_channel $band]
 if {$band < $band_min} {
@@ -193,14 +195,15 @@ proc put_macro {inst x y orient} {
 # The lower macro of a pair is mirrored so that its pin edge faces up into the channel.
 foreach bank $banks {
     if {$bank < $south_count} {
-        set base [snap_y [expr {$core_lly + $bank * $bank_pitch}]]
+        set base [snap_y [expr {$core_lly + $bank * ($bank_pitch + $pair_gap)}]]
     } else {
-        set base [snap_y [expr {$core_ury - ($bank_count - $bank) * $bank_pitch}]]
+        set above [expr {$bank_count - $bank}]
+        set base [snap_y [expr {$core_ury - $above * $bank_pitch - ($above - 1) * $pair_gap}]]
     }
     put_macro [dict get $bank_macros $bank lo] $bank_x $base MX
     put_macro [dict get $bank_macros $bank hi] $bank_x [expr {$base + $bank_height + $bank_channel}] R0
 }
-set band_south [expr {$core_lly + $south_count * $bank_pitch}]
+set band_south [expr {$core_lly + $south_count * $bank_pitch + max(0, $south_count - 1) * $pair_gap}]
 puts [format "macros: band from %.2f to %.2f um, mid-height at %.2f um" \
     $band_south [expr {$band_south + $band}] [expr {$core_lly + 0.5 * $core_height}]]
 

@@ -314,7 +314,7 @@ while {[llength $loads] > $scan_fanout} {
         set buffer [odb::dbInst_create $block $buffer_master $name]
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block scan_en_branch_${level}_$count]
         [$buffer findITerm X] connect $branch
         foreach iterm $group {
             $iterm disconnect

@@ -15,11 +15,14 @@ tree is built.
    ``place_4banks``        placement        +0.768   0        not timed        not routed  none   4.741
    ``floorplan_3banks``    placement        +0.919   0        22 misses,       1,803 [1]_  none   3.941
                                                               -0.590 [2]_
+   ``route_3banks``        sign-off         +0.841   0        +0.061           3,102 [3]_  0      3.948
    ======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
    not a stage of the flow.
 .. [2] At the macro data inputs, before the early macro clock is built.
+.. [3] Tracks over the held-back capacity of the global route (65% of Metal2,
+   50% of Metal3, 15% above); none over the full capacity.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
