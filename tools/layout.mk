@@ -10,7 +10,7 @@ LAYPNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan place layout-gate check-floorplan layout-picture
+.PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report
 
 # Run one stage of flow/ with its log in the layout folder
 define layout_stage
@@ -64,3 +64,33 @@ check-floorplan: $(LAYOUT_DIR)/place_detail.odb flow/check_floorplan.py
 # Picture of the placed design, drawn by OpenROAD, since the router draws none
 layout-picture: $(LAYOUT_DIR)/place_detail.odb flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl
+
+# Clock trees with setup and hold repair at both corners
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place_detail.odb $(LAYOUT_SDC) flow/cts.tcl
+	$(call layout_stage,cts)
+
+cts: $(LAYOUT_DIR)/cts.odb
+
+# Skew and insertion delay of each clock at both corners, on the extracted layout
+CLOCK_STAGE ?= final
+CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
+clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@$(LAYOUT_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) $(LAYPNR) flow/clock_report.tcl \
+	    > $(LAYOUT_DIR)/logs/clock_report.log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_DIR)/logs/clock_report.log; echo "layout: clock report failed"; exit 1; }
+	@echo "layout: clock report in $(LAYOUT_DIR)/reports/clocks.txt"
+
+# Global and detailed routing, fill and extracted timing
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/cts.odb flow/route.tcl
+	$(call layout_stage,route)
+
+route: $(LAYOUT_DIR)/final.odb
+
+# GDS of the routed layout, merged with the kit's cell and SRAM layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(LAYOUT_DIR)/final.def --gds $@ > $(LAYOUT_DIR)/logs/stream_gds.log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_DIR)/logs/stream_gds.log; echo "layout: streaming failed"; exit 1; }
+	@grep "^stream_gds:" $(LAYOUT_DIR)/logs/stream_gds.log
+
+gds: $(LAYOUT_DIR)/final.gds
