@@ -5,7 +5,7 @@ BANK_COUNT ?= 3
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/zaffre_rda.toml
 
-.PHONY: all help bench bench-build function early ci clean
+.PHONY: all help bench bench-build function early ci signoff clean
 
 all: place
 
@@ -72,3 +72,9 @@ ci:
 # Constraint and tap checks of sign-off on the placed design
 early: $(LAYOUT_DIR)/place_detail.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_detail.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Everything to GDS, then the whole sign-off and the project's own checks
+signoff:
+	$(MAKE) --no-print-directory synth place route gds clock-report
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist latency latency-fault check-floorplan
