@@ -16,6 +16,7 @@ tree is built.
    ``floorplan_3banks``    placement        +0.919   0        22 misses,       1,803 [1]_  none   3.941
                                                               -0.590 [2]_
    ``route_3banks``        sign-off         +0.841   0        +0.061           3,102 [3]_  0      3.948
+   ``signoff_full``        SIGNOFF PASS     +0.841   0        +0.061           3,102 [3]_  0      3.948
    ======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
