@@ -1,0 +1,38 @@
+# Hand-off views
+
+BUILD ?= build
+HANDOFF_LAYOUT ?= $(BUILD)/layout
+HANDOFF_DIR ?= $(BUILD)/handoff/base
+HANDOFF_THREADS ?= 4
+HANDOFF_SDC ?= constraints/zaffre_rda.sdc
+CORE_PERIOD ?=
+HANDOFF_SESSIONS = physical sdc-func sdc-shift liberty-slow liberty-typical liberty-fast
+HANDOFF_INPUTS = final.odb final.def final.spef final.gds
+
+.PHONY: handoff check-handoff
+
+# Write every view in a session of its own, then check them against the routed DEF.
+# The routed layout is read as it stands and never rebuilt from here, so it is no prerequisite.
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	    test -s $(HANDOFF_LAYOUT)/$$file || { echo "handoff: $(HANDOFF_LAYOUT)/$$file is missing"; exit 1; }; \
+	done
+	@test "$$(realpath -m $(HANDOFF_DIR))" != "$$(realpath -m $(HANDOFF_LAYOUT))" || \
+	    { echo "handoff: HANDOFF_DIR must not be the layout folder"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@rm -f $(HANDOFF_DIR)/zaffre_rda*
+	@echo "handoff: views of $(HANDOFF_LAYOUT) into $(HANDOFF_DIR), core period $(or $(CORE_PERIOD),8.70) ns"
+	@for session in $(HANDOFF_SESSIONS); do \
+	    log=$(HANDOFF_DIR)/logs/$$session.log; start=$$(date +%s); \
+	    echo "handoff: $$session, log in $$log"; \
+	    LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION=$$session SDC=$(HANDOFF_SDC) \
+	    CORE_PERIOD=$(CORE_PERIOD) THREADS=$(HANDOFF_THREADS) \
+	        laypnr -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $$log 2>&1 || \
+	        { tail -n 20 $$log; echo "handoff: $$session failed"; exit 1; }; \
+	    grep -h "^handoff:" $$log; \
+	    echo "handoff: $$session done in $$(( $$(date +%s) - start )) s"; \
+	done
+	@$(MAKE) --no-print-directory check-handoff HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) CORE_PERIOD=$(CORE_PERIOD)
+
+check-handoff:
+	python3 flow/check_handoff.py --core-period $(or $(CORE_PERIOD),8.70) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DIR)
