@@ -15,6 +15,9 @@ help:
 	@echo "make place      floorplan, scan, power grid and placement into $(BUILD)/layout"
 	@echo "make route      clock trees, routing, fill and extracted timing into $(BUILD)/layout"
 	@echo "make gds        the routed layout streamed to GDS"
+	@echo "make handoff    LEF, Liberty, netlists, SPEF, SDC and GDS of HANDOFF_LAYOUT into HANDOFF_DIR"
+	@echo "make eco        the 120 MHz timing ECO rounds on the routed layout into $(BUILD)/eco"
+	@echo "make eco-gds    the ECO layout streamed to GDS, and eco-check against the frozen layout"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
 	@echo "make model      protocol models (outside CI)"
@@ -23,6 +26,9 @@ help:
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/handoff.mk
+-include tools/eco.mk
+-include mk/eco.mk
 -include tools/bench.mk
 include mk/model.mk
 -include mk/latency.mk
@@ -78,3 +84,5 @@ signoff:
 	$(MAKE) --no-print-directory synth place route gds clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist latency latency-fault check-floorplan
+	$(MAKE) --no-print-directory eco eco-gds eco-check
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco

@@ -49,7 +49,15 @@ if {$signoff_session} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Set ::INPUT_DRIVERS to 0 to leave the input drivers out. The hand-off timing views are written
+# so, because a timing view counts an input's driver into every arc that starts at that input.
+set input_drivers 1
+if {[info exists ::INPUT_DRIVERS] && $::INPUT_DRIVERS ne ""} {
+    set input_drivers $::INPUT_DRIVERS
+}
+if {$input_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # On-chip variation
