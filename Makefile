@@ -5,7 +5,7 @@ BANK_COUNT ?= 3
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/zaffre_rda.toml
 
-.PHONY: all help bench bench-build function early ci signoff clean
+.PHONY: all help bench bench-build function early ci signoff views clean
 
 all: place
 
@@ -18,6 +18,7 @@ help:
 	@echo "make handoff    LEF, Liberty, netlists, SPEF, SDC and GDS of HANDOFF_LAYOUT into HANDOFF_DIR"
 	@echo "make eco        the 120 MHz timing ECO rounds on the routed layout into $(BUILD)/eco"
 	@echo "make eco-gds    the ECO layout streamed to GDS, and eco-check against the frozen layout"
+	@echo "make views      hand-off views of both revisions into $(BUILD)/handoff"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
 	@echo "make model      protocol models (outside CI)"
@@ -86,3 +87,9 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist latency latency-fault check-floorplan
 	$(MAKE) --no-print-directory eco eco-gds eco-check
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco
+	$(MAKE) --no-print-directory views
+
+# Hand-off views of both revisions
+views:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(BUILD)/eco HANDOFF_DIR=$(BUILD)/handoff/eco CORE_PERIOD=8.33

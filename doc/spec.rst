@@ -614,6 +614,26 @@ Timing budget
                                  north-east corner
    ============================  ============================================
 
+120 MHz revision
+----------------
+
+The 120 MHz revision is made from the frozen, routed 115 MHz database by
+timing ECO rounds. The RTL, macro placement, pins and clock root stay as
+frozen, and no flop is added. A round times the func mode at 8.33 ns on the
+extraction of the database that it starts from, with the lane budgets at 65%
+of the new period. It repairs setup where the slow corner leaves less than
+the flow's setup margin of 0.15 ns, and hold only in a mode that misses the
+flow's hold margin of 0.03 ns, while every other cell is held in place. The
+nets that a round touches are routed again, and the rows are filled, extracted
+and timed. Rounds go on until the revision meets its targets, and all rounds
+together may add or change at most 5% of the instances.
+
+The revision is signed off with a configuration of its own. It proves the
+final netlist equal to the frozen routed netlist, holds it to that netlist
+cell by cell, and has the 8.33 ns period and the 5% share as goals. The
+project's own ECO check holds the macros, the pins and the die to the frozen
+layout, and counts moved instances into the 5% as well.
+
 Derived sizes
 -------------
 

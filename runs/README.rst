@@ -17,6 +17,8 @@ tree is built.
                                                               -0.590 [2]_
    ``route_3banks``        sign-off         +0.841   0        +0.061           3,102 [3]_  0      3.948
    ``signoff_full``        SIGNOFF PASS     +0.841   0        +0.061           3,102 [3]_  0      3.948
+   ``eco_120``             SIGNOFF PASS     +0.600   0        +0.061           none [4]_   0      3.948
+                           at 8.33 ns
    ======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -24,6 +26,7 @@ tree is built.
 .. [2] At the macro data inputs, before the early macro clock is built.
 .. [3] Tracks over the held-back capacity of the global route (65% of Metal2,
    50% of Metal3, 15% above); none over the full capacity.
+.. [4] The ECO round changed no net, so no route was redone.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.

@@ -23,6 +23,23 @@ its own.
                                                                            (MX) under N (R0)"
    ``check-floorplan``     ``--banks 4`` on the three-bank layout, and     fails on the bank count and on the band
                            bank 1 moved south of mid-height
+   ``check-handoff``       a copy of the hand-off folder whose LEF puts    fails, "pin det0_data[5] is on ['Metal4'],
+                           pin ``det0_data[5]`` on Metal4, not Metal3      the DEF has ['Metal3']", 1 miss, exit 1
+   ``check-handoff``       copies with the typical Liberty deleted, the    fails on each: "missing or empty", "not
+                           slow Liberty cut short, the slow Liberty        closed", the nominal corner and the
+                           copied over the fast one, ``scan_out`` taken    latency order, 9 ports missing, "names a
+                           off the netlist, a ``-library`` on the SDC's    library", "TopMetal2 is obstructed"
+                           driver lines, TopMetal2 obstructed in the LEF
+   ``check-handoff``       views written at 8.33 ns checked against        fails, "core_clk period 8.33 ns, not the
+                           8.70 ns                                         revision's 8.7 ns"
+   ``eco-check``           the ECO's DEF with the free-list macro moved    fails on the moved macro
+                           10 um east
+   ``eco-check``           the ECO's DEF with every ``sg13g2_inv_1``       fails, 8,570 instances changed, 19.21%
+                           turned into ``sg13g2_inv_2``                    against 5%
+   ``eco-check``           the ECO's DEF with ``det0_data[5]`` moved one   fails, "the PINS section differs from
+                           pin pitch north, and with the die 10 um wider   the frozen one", and on the die
+   ``eco-check``           a missing DEF, and a DEF cut off before its     fails on the missing file and on the
+                           components                                      missing section
    ``eqcheck-synth``,      a netlist with one gate changed                 exit 2 and exit 1, not equivalent
    ``eqcheck-place``
    ``make model``          planted protocol faults (see *Protocol          each caught but one, listed there

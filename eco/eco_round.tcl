@@ -1,0 +1,175 @@
+# Timing ECO round on the routed database
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+set start_dir [setting ECO_START_DIR build/layout]
+set start_stage [setting ECO_START_STAGE final]
+set round [setting ECO_ROUND 1]
+set eco_dir $layout_dir
+set reports [file join $eco_dir reports]
+file mkdir $reports
+
+# Open the start database with both corners
+set layout_dir $start_dir
+load_stage_corners $start_stage
+set layout_dir $eco_dir
+set block [ord::get_db_block]
+set start_spef [file join $start_dir $start_stage.spef]
+
+# Time the func mode at the revision's period on an extraction
+# The parasitics are read ahead of the constraints, since the port budgets take their reference register
+# from the clock arrivals, and again after them, since the constraints set the port loads.
+proc time_extracted {spef} {
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    read_timing
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_round {label} {
+    foreach scene [sta::scenes] {
+        puts [format "eco: round %s, %s, %s corner: setup WNS %.3f TNS %.3f, hold WNS %.3f ns" \
+            $::round $label [$scene name] \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    }
+}
+
+proc is_fill {inst} {
+    return [expr {[lsearch -exact $::fill_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+time_extracted $start_spef
+puts "eco: round $round from [file join $start_dir $start_stage].odb, core_clk at [get_property [get_clocks core_clk] period] ns"
+report_round start
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
+    > [file join $reports round${round}_start_setup.txt]
+
+# Note every cell's master and place before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+        continue
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+puts "eco: round $round starts with [dict size $before] instances, fill aside"
+
+# Hold every placed cell in place, so that only new and resized cells move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Repair setup, then hold in both modes, on the routes as they stand
+# Reading the constraints again keeps the extracted parasitics, and the repair estimates the nets it changes.
+# Hold is repaired only in a mode that misses the margin, because the repair otherwise pads endpoints
+# that already meet hold, which the frozen layout has signed off.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+foreach mode {shift func} {
+    set ::SIGNOFF_MODE $mode
+    read_timing
+    set_propagated_clock [all_clocks]
+    set worst_hold 1e9
+    foreach scene [sta::scenes] {
+        set worst_hold [expr {min($worst_hold, 1e9 * [sta::worst_slack_scene $scene min])}]
+    }
+    if {$worst_hold < $hold_margin} {
+        puts [format "eco: round %s, %s mode misses the hold margin by %.3f ns, repairing" $round $mode [expr {$hold_margin - $worst_hold}]]
+        repair_timing -hold -hold_margin $hold_margin
+    } else {
+        puts [format "eco: round %s, %s mode meets hold with %.3f ns" $round $mode $worst_hold]
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Find what the round added, removed, resized or moved
+set added {}
+set resized {}
+set moved {}
+set after [dict create]
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+        continue
+    }
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set after $name 1
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+        lappend resized $inst
+    } elseif {[lrange [dict get $before $name] 1 2] ne [lrange $state 1 2]} {
+        lappend moved $inst
+    }
+}
+set removed 0
+foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+        incr removed
+    }
+}
+set changed [expr {[llength $added] + [llength $resized] + [llength $moved] + $removed}]
+puts [format "eco: round %s added %d, removed %d, resized %d, moved %d instances, %d of %d (%.2f%%)" \
+    $round [llength $added] $removed [llength $resized] [llength $moved] $changed [dict size $before] \
+    [expr {100.0 * $changed / [dict size $before]}]]
+
+# Take the wires off every net whose pins were touched, and route them again
+set touched [dict create]
+foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file [file join $reports round${round}_congestion.rpt]
+if {[dict size $touched] > 0} {
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round routes [dict size $touched] nets again"
+    detailed_route -output_drc [file join $reports round${round}_route_drc.rpt] \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -or_seed 1
+} else {
+    puts "eco: round $round changed no net, so the routes stand as they are"
+}
+detailed_route -check_only -output_drc [file join $reports round${round}_route_check.rpt]
+check_antennas
+
+# Fill the rows again and join the supplies
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+write_verilog -remove_cells $fill_masters [file join $eco_dir ${design}_round${round}.v]
+save_stage round$round
+
+# Time the round's extraction
+extract_parasitics -ext_model_file $extraction_rules
+write_spef [file join $eco_dir round$round.spef]
+time_extracted [file join $eco_dir round$round.spef]
+report_round extracted
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
+    > [file join $reports round${round}_setup.txt]
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
+    > [file join $reports round${round}_hold.txt]
