@@ -78,7 +78,15 @@ Excerpt of the printed summary::
 
 Every other check passed too, with the notes of the base run
 (``signoff_full.rst``). This run wrote the revision's row, so it compared
-nothing against it.
+nothing against it. The next ``make signoff``, from an empty ``build/`` on
+the tree of commit ``9d64ad9``, rebuilt the base, ran the round again with
+the same result and signed the revision off into ``build/signoff/eco``::
+
+   PASS  frozen       4 of 4 items passed, 68 s
+   PASS  drc          3 of 3 items passed, 1305 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS zaffre_rda_120: 31 passed; not applicable: rebuilt, levels, faults
 
 .. table:: Main figures
 

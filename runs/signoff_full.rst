@@ -84,6 +84,10 @@ The notes that the run printed, and what they leave out:
    DRC time                   1,308 s
    =========================  ====================
 
+The same ``make signoff``, run again from an empty ``build/`` on the tree of
+commit ``9d64ad9``, gave the same SIGNOFF PASS with every figure equal, and
+went on to the 120 MHz revision (``eco_120.rst``).
+
 History
 -------
 
