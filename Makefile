@@ -5,7 +5,7 @@ BANK_COUNT ?= 3
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/zaffre_rda.toml
 
-.PHONY: all help bench bench-build function early ci signoff views clean
+.PHONY: all help bench bench-build function early ci signoff release views clean
 
 all: place
 
@@ -88,6 +88,11 @@ signoff:
 	$(MAKE) --no-print-directory eco eco-gds eco-check
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco
 	$(MAKE) --no-print-directory views
+
+# Release bars of both revisions, on the layouts that make signoff built
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco
 
 # Hand-off views of both revisions
 views:

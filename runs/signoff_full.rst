@@ -86,7 +86,10 @@ The notes that the run printed, and what they leave out:
 
 The same ``make signoff``, run again from an empty ``build/`` on the tree of
 commit ``9d64ad9``, gave the same SIGNOFF PASS with every figure equal, and
-went on to the 120 MHz revision (``eco_120.rst``).
+went on to the 120 MHz revision (``eco_120.rst``). ``make release`` on that
+build gave SIGNOFF PASS for both configurations (``build/signoff/release``
+and ``release_eco``), with DRC in 449 s since a release of over 10,000 cells
+leaves out the kit's extra rules.
 
 History
 -------
