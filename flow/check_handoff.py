@@ -73,7 +73,16 @@ def read_def(path):
                 pin["shapes"].add((layer, *(round(value / scale, 3) for value in rect)))
     width = (die[2] - die[0]) / scale
     height = (die[3] - die[1]) / scale
-    return width, height, pins
+    return width, height, pins, read_rows(path, text, die, scale)
+
+
+# Find the core's south and north edges from the rows
+def read_rows(path, text, die, scale):
+    rows = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
+    steps = [high - low for low, high in zip(rows, rows[1:])]
+    if len(rows) < 2 or min(steps) <= 0:
+        raise ValueError(f"{path} has too few rows to find the core")
+    return ((rows[0] - die[1]) / scale, (rows[-1] + min(steps) - die[1]) / scale)
 
 
 # Read the abstract: size, pins with their shapes, and obstructed layers
@@ -174,7 +183,7 @@ def read_netlist(path):
 
 
 # Compare the abstract with the DEF
-def check_lef(folder, width, height, def_pins):
+def check_lef(folder, width, height, def_pins, core_rows):
     lef_path = folder / f"{DESIGN}.lef"
     lef_width, lef_height, lef_pins, blocked = read_lef(lef_path)
     print(f"check_handoff: {lef_path.name}: size {lef_width} x {lef_height} um, {len(lef_pins)} pins, "
@@ -196,12 +205,30 @@ def check_lef(folder, width, height, def_pins):
             miss(f"{lef_path.name}: pin {name} has other shapes than in the DEF")
     for name in sorted(set(lef_pins) - set(def_pins)):
         miss(f"{lef_path.name}: pin {name} is not in the DEF")
+    check_straps(lef_path.name, lef_pins, def_pins, core_rows)
     for layer in BLOCK_LAYERS:
         if layer not in blocked:
             miss(f"{lef_path.name}: {layer} has no obstruction")
     for layer in CHIP_LAYERS:
         if layer in blocked:
             miss(f"{lef_path.name}: {layer} is obstructed, but it belongs to the chip")
+
+
+# Expect every TopMetal1 supply strap of the abstract to run across the core
+def check_straps(name, lef_pins, def_pins, core_rows):
+    south, north = core_rows
+    straps = 0
+    for pin in sorted(pin for pin in def_pins if def_pins[pin]["use"] in ("POWER", "GROUND")):
+        for layer, x1, y1, x2, y2 in sorted(lef_pins.get(pin, {}).get("shapes", ())):
+            if layer != "TopMetal1":
+                continue
+            straps += 1
+            if y1 > south or y2 < north:
+                miss(f"{name}: {pin} strap at x = {x1} um runs from y = {y1} to {y2} um, "
+                     f"short of the core's {south} to {north} um")
+    if straps == 0:
+        miss(f"{name}: no TopMetal1 supply strap")
+    print(f"check_handoff: {name}: {straps} TopMetal1 supply straps against the core's {south} to {north} um")
 
 
 # Find the clocks in each mode's constraints
@@ -308,7 +335,7 @@ def main():
     parser.add_argument("--core-period", type=float, default=8.70, help="core clock period of the revision, ns")
     args = parser.parse_args()
     try:
-        width, height, def_pins = read_def(args.def_file)
+        width, height, def_pins, core_rows = read_def(args.def_file)
     except (OSError, UnicodeDecodeError, ValueError) as error:
         miss(f"cannot read the DEF: {error}")
     else:
@@ -316,7 +343,7 @@ def main():
         print(f"check_handoff: {args.def_file}: die {width} x {height} um, {len(signals)} signal pins, "
               f"{len(def_pins) - len(signals)} supply pins")
         clocks, latencies = set(), {}
-        attempt(check_lef, args.folder, width, height, def_pins)
+        attempt(check_lef, args.folder, width, height, def_pins, core_rows)
         attempt(check_constraints, args.folder, signals, clocks, args.core_period)
         for corner in CORNERS:
             attempt(check_liberty, args.folder, corner, signals, clocks, latencies)

@@ -91,7 +91,6 @@ set corner_inset 20.0
 set rail_width 0.44
 set top_strap_width 4.0
 set top_strap_pitch 75.6
-set top_strap_offset 20.0
 set macro_strap_width 2.0
 set macro_strap_pitch 45.0
 set macro_strap_offset 20.0

@@ -14,6 +14,24 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Centre a VSS and a VDD strap over the rows west of the bank macros
+# Those rows end at the macros' halo, 44 um from the core edge. Over one net's strap alone, the grid
+# generator adds a channel strap of the other net beside each macro, in pieces that the chip must
+# reach one by one. With both nets there, every TopMetal1 strap runs the height of the core.
+set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set macro_west [ord::dbu_to_microns [lindex [lsort -integer [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    [$inst getBBox] xMin
+}]] 0]]
+set sliver_width [expr {$macro_west - $macro_halo - $core_west}]
+set pair_width [expr {0.5 * $top_strap_pitch + $top_strap_width}]
+if {$sliver_width < $pair_width} {
+    error "power: the rows west of the macros are $sliver_width um wide, too narrow for a strap pair"
+}
+set top_strap_offset [expr {0.5 * ($sliver_width - $pair_width) + 0.5 * $top_strap_width}]
+puts [format "power: TopMetal1 straps from %.2f um east of the core edge, rows west of the macros %.2f um wide" \
+    $top_strap_offset $sliver_width]
+
 # Build the core grid: rails and TopMetal1 straps, which are the block's pins
 # The rails join TopMetal1 through via stacks. Metal5 straps would run along the rails
 # and block those stacks, so Metal5 carries supply only over the SRAMs.

@@ -74,3 +74,8 @@ min = 2.0
 [[goal]]
 figure = "bench_hot_bucket_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 53% starting utilization of the frozen netlist, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 4040000
