@@ -153,6 +153,28 @@ proc load_stage_corners {stage} {
     read_db [file join $::layout_dir $stage.odb]
 }
 
+# Write an extraction's corner copies, and read them
+# The kit's extraction rules are nominal only. As in sign-off, the slow corner takes 1.12 times the
+# extracted capacitance and the fast corner 0.88 times, so that port paths and long nets time alike.
+set corner_capacitance {slow 1.12 fast 0.88}
+set flow_dir [file dirname [file normalize [info script]]]
+
+proc corner_spef {spef corner} {
+    return "[file rootname $spef]_$corner.spef"
+}
+
+proc write_corner_spefs {spef} {
+    foreach {corner factor} $::corner_capacitance {
+        puts [exec python3 [file join $::flow_dir scale_spef.py] $spef [corner_spef $spef $corner] $factor]
+    }
+}
+
+proc read_corner_spefs {spef} {
+    foreach {corner factor} $::corner_capacitance {
+        read_spef -corner $corner [corner_spef $spef $corner]
+    }
+}
+
 # Write the database and its DEF
 proc save_stage {stage} {
     write_db [file join $::layout_dir $stage.odb]

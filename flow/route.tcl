@@ -81,15 +81,17 @@ write_verilog -remove_cells $fill_masters [file join $layout_dir ${design}_final
 save_stage final
 
 # Time the extracted layout at both corners in both modes
+# Read the parasitics before the constraints, since the port budgets take their reference register from
+# the extracted clock arrivals, and again after them, since the constraints set the port loads.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $layout_dir final.spef]
+write_corner_spefs [file join $layout_dir final.spef]
 foreach mode {func shift} {
     set ::SIGNOFF_MODE $mode
+    read_corner_spefs [file join $layout_dir final.spef]
     read_timing
     set_propagated_clock [all_clocks]
-    foreach corner {slow fast} {
-        read_spef -corner $corner [file join $layout_dir final.spef]
-    }
+    read_corner_spefs [file join $layout_dir final.spef]
     foreach scene [sta::scenes] {
         puts [format "route: extracted, %s mode, %s corner: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" \
             $mode [$scene name] \
