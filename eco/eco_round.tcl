@@ -21,14 +21,10 @@ set start_spef [file join $start_dir $start_stage.spef]
 proc time_extracted {spef} {
     set ::SIGNOFF_MODE func
     set ::clock_tree_built 1
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    read_corner_spefs $spef
     read_timing
     set_propagated_clock [all_clocks]
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    read_corner_spefs $spef
 }
 
 proc report_round {label} {
@@ -61,15 +57,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: round $round starts with [dict size $before] instances, fill aside"
 
-# Hold every placed cell in place, so that only new and resized cells move
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 
 # Repair setup, then hold in both modes, on the routes as they stand
 # Reading the constraints again keeps the extracted parasitics, and the repair estimates the nets it changes.
@@ -90,6 +78,20 @@ foreach mode {shift func} {
         repair_timing -hold -hold_margin $hold_margin
     } else {
         puts [format "eco: round %s, %s mode meets hold with %.3f ns" $round $mode $worst_hold]
+    }
+}
+
+# Hold every cell that the repair left alone in place, so that only new and resized cells move
+# Locking before the repair would keep it from resizing any cell.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+        continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
@@ -167,6 +169,7 @@ save_stage round$round
 # Time the round's extraction
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $eco_dir round$round.spef]
+write_corner_spefs [file join $eco_dir round$round.spef]
 time_extracted [file join $eco_dir round$round.spef]
 report_round extracted
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \

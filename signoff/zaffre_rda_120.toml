@@ -30,13 +30,11 @@ reason = "the frozen netlist already holds the scan chains, which were stitched 
 [power]
 workload = "+test=workload +period_ns=8.33"
 
-# Netlist and clock tree stay as frozen
-# The ECO round changed no cell, so its layout equals the frozen one byte for byte, and the check
-# refuses a start layout that is the final one. The start is therefore the frozen routed netlist, and
-# every cell and connection is held to it. Macros, pins and outline are compared by eco/check_eco.py.
+# Ports, clock tree, pins and outline stay as frozen, and the logic changes only by sizes and buffers
+# Macro placement is compared by eco/check_eco.py, which also counts moved cells into the 5%.
 [frozen]
-start = "build/layout/zaffre_rda_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
+start = "build/layout/final.def"
+keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "after netlist freeze the RTL, macro placement, pins and clock root stay fixed and no flops are added; cells may be resized, buffered, restructured and moved"
 
 # Core clock of the revision
