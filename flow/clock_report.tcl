@@ -14,10 +14,8 @@ set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    puts "clock_report: $stage with parasitics from $spef"
+    read_corner_spefs $spef
+    puts "clock_report: $stage with the corner copies of $spef"
 } else {
     estimate_parasitics -placement
     puts "clock_report: $stage with parasitics estimated from the placement"
