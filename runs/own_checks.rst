@@ -32,6 +32,14 @@ its own.
                            driver lines, TopMetal2 obstructed in the LEF
    ``check-handoff``       views written at 8.33 ns checked against        fails, "core_clk period 8.33 ns, not the
                            8.70 ns                                         revision's 8.7 ns"
+   ``check-handoff``       the views of the layout before the grid fix,    fails, five misses such as "VDD strap at
+                           whose abstract has a ``VDD`` strap in five      x = 20.16 um runs from y = 2290.05 to
+                           pieces (``grid_straps.rst``)                    2525.67 um, short of the core's 11.34 to
+                                                                           2525.04 um"
+   ``flow/scale_spef.py``  an empty SPEF                                   fails, "holds no net or no capacitor",
+                                                                           exit 1
+   ``.ci/run``             ``signoff`` left off the path, and              fails before any install, "signoff is
+                           ``PDK_ROOT`` set to an empty folder             missing", "kit is missing", exit 1
    ``eco-check``           the ECO's DEF with the free-list macro moved    fails on the moved macro
                            10 um east
    ``eco-check``           the ECO's DEF with every ``sg13g2_inv_1``       fails, 8,570 instances changed, 19.21%
