@@ -17,7 +17,10 @@ tree is built.
                                                               -0.590 [2]_
    ``route_3banks``        sign-off         +0.841   0        +0.061           3,102 [3]_  0      3.948
    ``signoff_full``        SIGNOFF PASS     +0.841   0        +0.061           3,102 [3]_  0      3.948
-   ``eco_120``             SIGNOFF PASS     +0.600   0        +0.061           none [4]_   0      3.948
+   ``eco_120``, first      SIGNOFF PASS     +0.600   0        +0.061           none [4]_   0      3.948
+                           at 8.33 ns
+   ``grid_straps``         SIGNOFF PASS     +0.229   0        +0.090           3,443 [3]_  0      3.948
+   ``eco_120``             SIGNOFF PASS     +0.326   0        +0.091           none [5]_   0      3.948
                            at 8.33 ns
    ======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
@@ -27,6 +30,7 @@ tree is built.
 .. [3] Tracks over the held-back capacity of the global route (65% of Metal2,
    50% of Metal3, 15% above); none over the full capacity.
 .. [4] The ECO round changed no net, so no route was redone.
+.. [5] Incremental global route of the 10 nets on the four resized cells.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
