@@ -18,22 +18,25 @@ set thread_count [setting THREADS 8]
 file mkdir $layout_dir
 
 # Kit views, read in place
-# The technology and cell LEFs come from the flow's platform, since sign-off reads those. The kit's own
-# technology LEF names the TopVia1 array rule viaTop1Array where the platform's has viagen56, and sign-off
-# cannot read a DEF whose supply vias name a rule that its technology lacks.
+# The technology and cell LEFs and the cells' timing views come from the flow's platform, since sign-off
+# reads those. The kit's own technology LEF names the TopVia1 array rule viaTop1Array where the platform's
+# has viagen56, and sign-off cannot read a DEF whose supply vias name a rule that its technology lacks.
+# The kit's cell Liberty is a later revision (0.1.4 against 0.1.3) whose delays run 2 to 4% longer, and
+# timing with it left the flow's slack about 0.1 ns below sign-off's.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lef $platform_lef/sg13g2_stdcell.lef
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set free_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_masters [list $bank_master $free_master $fifo_master]
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set slow_libs [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set fast_libs [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
     lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }

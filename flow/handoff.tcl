@@ -70,7 +70,7 @@ if {![regexp {^liberty-(slow|typical|fast)$} $session -> corner]} {
 
 # Load exactly one corner in the session
 # With several corners loaded the fast view takes the slow corner's delays.
-set typical_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set typical_libs [list $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach master $macro_masters {
     lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }

@@ -32,8 +32,7 @@ foreach scene [sta::scenes] {
 }
 
 # Repair hold on the global routes in both modes, with the wider margin at the macros
-# The extra hold uncertainty on the macro clock pins stands for that margin and is gone once the
-# constraints are read again.
+# The extra hold uncertainty on the macro clock pins stands for that margin.
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 global_route -start_incremental
 foreach mode {shift func} {
@@ -81,6 +80,8 @@ write_verilog -remove_cells $fill_masters [file join $layout_dir ${design}_final
 save_stage final
 
 # Time the extracted layout at both corners in both modes
+# Take the macros' extra hold uncertainty off first, since reading the constraints again keeps it.
+unset_clock_uncertainty -hold $macro_clock_pins
 # Read the parasitics before the constraints, since the port budgets take their reference register from
 # the extracted clock arrivals, and again after them, since the constraints set the port loads.
 extract_parasitics -ext_model_file $extraction_rules
