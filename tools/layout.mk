@@ -10,7 +10,7 @@ LAYPNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report
+.PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report congestion
 
 # Run one stage of flow/ with its log in the layout folder
 define layout_stage
@@ -94,3 +94,17 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
 	@grep "^stream_gds:" $(LAYOUT_DIR)/logs/stream_gds.log
 
 gds: $(LAYOUT_DIR)/final.gds
+
+# Global-route congestion picture and free tracks of the routed layout
+# OpenROAD cannot open laypnr's database and leaves its heat map empty without a window, so KLayout draws
+# the router's gcell figures.
+CONGESTION_PICTURE ?= $(LAYOUT_DIR)/reports/congestion.png
+CONGESTION_AREAS ?= east_spine:740,1300,900,1600 east_margin:1575,1300,1591,1600
+congestion: $(LAYOUT_DIR)/final.odb flow/congestion.tcl flow/congestion_picture.py flow/free_tracks.tcl
+	$(call layout_stage,congestion)
+	@$(PYTHON_EXE) flow/congestion_picture.py --grid $(LAYOUT_DIR)/reports/congestion_grid.txt --png $(CONGESTION_PICTURE) \
+	    $(addprefix --area ,$(CONGESTION_AREAS)) > $(LAYOUT_DIR)/logs/congestion_picture.log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_DIR)/logs/congestion_picture.log; echo "layout: congestion picture failed"; exit 1; }
+	@grep "^congestion_picture:" $(LAYOUT_DIR)/logs/congestion_picture.log
+	$(call layout_stage,free_tracks)
+	@cat $(LAYOUT_DIR)/reports/free_tracks.txt
