@@ -34,3 +34,7 @@ tree is built.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
+
+``route_congestion`` measures the routed layout of ``cell_liberty`` without
+changing it, so it has no row. It draws the global-route congestion and
+counts the tracks that detailed routing left free across the east spine.
