@@ -20,7 +20,10 @@ tree is built.
    ``eco_120``, first      SIGNOFF PASS     +0.600   0        +0.061           none [4]_   0      3.948
                            at 8.33 ns
    ``grid_straps``         SIGNOFF PASS     +0.229   0        +0.090           3,443 [3]_  0      3.948
-   ``eco_120``             SIGNOFF PASS     +0.326   0        +0.091           none [5]_   0      3.948
+   ``eco_120``, second     SIGNOFF PASS     +0.326   0        +0.091           none [5]_   0      3.948
+                           at 8.33 ns
+   ``cell_liberty``        SIGNOFF PASS     +0.355   0        +0.053           3,245 [3]_  0      3.948
+   ``eco_120``             SIGNOFF PASS     +0.218   0        +0.064           none [6]_   0      3.948
                            at 8.33 ns
    ======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
@@ -31,6 +34,7 @@ tree is built.
    50% of Metal3, 15% above); none over the full capacity.
 .. [4] The ECO round changed no net, so no route was redone.
 .. [5] Incremental global route of the 10 nets on the four resized cells.
+.. [6] Incremental global route of the 58 nets on the 29 new or resized cells.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
