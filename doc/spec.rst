@@ -576,7 +576,10 @@ Power grid
 ----------
 
 Metal1 rails run along every row. TopMetal1 straps run north to south over
-the whole core and are the block's supply pins. Metal5 straps run east to
+the whole core and are the block's supply pins. Their pattern starts so that
+one ``VSS`` and one ``VDD`` strap stand over the 44 um of rows west of the
+bank macros, which otherwise need a strap of their own in pieces beside each
+macro. Metal5 straps run east to
 west, and over each macro they cross its ``VDD!``, ``VDDARRAY!`` and ``VSS!``
 stripes in a macro grid. Metal5 is the only signal layer over the macros, so
 its straps leave most of its tracks free.
