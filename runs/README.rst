@@ -25,6 +25,9 @@ tree is built.
    ``cell_liberty``        SIGNOFF PASS     +0.355   0        +0.053           3,245 [3]_  0      3.948
    ``eco_120``             SIGNOFF PASS     +0.218   0        +0.064           none [6]_   0      3.948
                            at 8.33 ns
+   ``release_1_0``         SIGNOFF PASS     +0.355   0        +0.053           3,245 [3]_  0      3.948
+                           both revisions,
+                           clean clone
    ======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
