@@ -33,10 +33,12 @@ Ports
    east   ``rpt_tready``    in    1      ``rpt_clk``, input delay 4.5 ns
    =====  ================  ====  =====  ========================================
 
-Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF. All
-lane and report ports are registered at the pins in both directions, and
-``det0_ready``, ``det1_ready`` and ``rpt_tvalid`` come straight from
-registers.
+Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF. The
+lane ports are registered at the pins in both directions: every
+``det*_valid`` and ``det*_data`` bit goes straight into a flop, and
+``det0_ready`` and ``det1_ready`` come straight from flops. The report outputs
+come straight from registers. ``rpt_tready`` is not registered, see `Report
+stream`_.
 
 Detection lanes
 ~~~~~~~~~~~~~~~
@@ -47,8 +49,41 @@ raised without waiting for ``ready``, and ``data`` must hold while ``valid``
 is high and ``ready`` is low. The record formats are given in the
 specification's section on input records.
 
-``ready`` is low during reset, during a table clear, from a flush handshake
-until the lanes reopen, and while the lane's buffer in the crossbar is full.
+``ready`` is low during reset, during a table clear, from the second cycle
+after a flush handshake until the lanes reopen, and while the lane's buffer
+in the crossbar is full.
+
+The block registers ``valid``, ``data`` and the ``ready`` that it drives on
+every edge, and decides the handshake from those registers in the next cycle.
+A record accepted on an edge is counted against the lane's credits only then,
+so ``ready`` stays high only while a credit is left beyond the record that
+may arrive on the coming edge. A record that arrives on the edge at which
+``ready`` falls is accepted, since ``ready`` was high before that edge. The
+table shows a lane that streams records R1, R2 and R3 with two credits left
+and none coming back.
+
+.. table:: A record that arrives while ready falls
+
+   ======  ==========  ============  ========  ===================  =======
+   edge    ``ready``   ``valid``,    accepted  counted against      credits
+           before the  ``data``                the credits          after
+           edge                                                     the edge
+   ======  ==========  ============  ========  ===================  =======
+   1       high        R1            R1        none                 2
+   2       high        R2            R2        R1                   1
+   3       low         R3            none      R2                   0
+   4       low         R3            none      none                 0
+   ======  ==========  ============  ========  ===================  =======
+
+``ready`` falls at edge 2, because one credit is left after R1 and R2 may
+arrive at that edge. R2 does arrive, so no credit is left once it is counted
+at edge 3. R3 is held by the sender and is accepted on the first edge after
+``ready`` rises again, which happens on the edge after a credit comes back.
+
+A flush is seen a cycle after its handshake edge, so each lane can accept one
+more record on the next edge. Such a record counts as before the flush, as
+does a record accepted on the other lane on the flush's own edge (see
+`Requests that meet`_).
 
 Report stream
 ~~~~~~~~~~~~~
@@ -58,6 +93,13 @@ The report stream is an AXI4-Stream master on ``rpt_clk`` with ``tvalid``,
 summary word of a flush has ``rpt_tlast`` high and closes the reports of the
 table that the flush cleared. Once raised, ``rpt_tvalid`` stays high with
 stable data until the handshake, except in the stream's own reset.
+
+``rpt_tvalid``, ``rpt_tdata`` and ``rpt_tlast`` come straight from registers.
+``rpt_tready`` is not registered: it reaches the load enables of the output
+register and the skid buffer, and through the read issue the read pointer,
+its Gray copy and port B's enable of both report FIFO macros. Its input delay
+of 4.5 ns leaves 5.2 ns of the 10 ns period for that logic after
+uncertainty.
 
 Configuration registers
 -----------------------
@@ -97,10 +139,14 @@ Requests that meet
    both lanes write one register     lane 1's value is kept
    on one edge
    configuration packet beside a     the packet is before the flush and takes
-   flush on the other lane           effect at its clear
+   flush on the other lane, or on    effect at its clear
+   either lane on the edge after a
+   flush
    detection beside a flush on the   the detection is before the flush and is in
-   other lane                        the table that the flush reports and clears
-   flush on both lanes on one edge   one flush, one summary word
+   other lane, or on either lane on  the table that the flush reports and clears
+   the edge after a flush
+   flush on both lanes on one edge,  one flush, one summary word
+   or on the edge after a flush
    record beside a link update in    the link update is issued first; both are
    one bank                          merged in issue order with the bypass
    requests of several banks at      taken in round-robin order; each bank's own

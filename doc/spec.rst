@@ -79,6 +79,25 @@ one bucket. A detection that meets no collision and no chaining has its bucket
 written by the macros' write port 9 cycles after its handshake at the pin,
 within the specification's limit of 12 cycles.
 
+Lane handshake
+--------------
+
+Both directions of each lane are registered at the pins. ``det_valid`` and
+all 96 data bits go straight into the lane's pin register on every edge, and
+``det_ready`` comes straight from a register. On the same edge the lane keeps
+a copy of the ``det_ready`` that the sender saw. A record is accepted on an
+edge at which ``valid`` and ``ready`` were both high, as at any valid/ready
+interface, but the block decides that from the two registered bits in the
+cycle after that edge. The record's kind is decoded in that cycle too.
+
+A record accepted on an edge is counted against the lane's credits only in
+the next cycle. The ready that the lane sets on an edge must therefore also
+cover the record that may be accepted on that same edge: a lane keeps its
+ready high only while one credit is left beyond that record, and raises a
+low ready as soon as one credit is free. A record is never dropped, and none
+is taken twice. The interface description shows a record that arrives while
+the ready falls, cycle by cycle.
+
 Records and entries
 -------------------
 
@@ -285,7 +304,7 @@ Pipeline
    cycle  stage
    =====  ==================================================================
    0      handshake into the pin register
-   1      decode, origin select by die index, subtraction
+   1      handshake decided, decode, origin select by die index, subtraction
    2      binning, cell coordinates and box extents
    3      hash, bucket and bank select
    4      crossbar into the bank's transport register
@@ -424,10 +443,16 @@ a cycle never finds the buffer empty early.
 Flush
 -----
 
-A flush on either lane closes both lanes at the flush's handshake edge: both
-``ready`` outputs are low from the next cycle. A detection or configuration
-packet accepted on the other lane on that same edge counts as before the
-flush, and a flush on both lanes on one edge is one flush. The block then
+A flush is seen in the cycle after its handshake edge, and both lanes close
+on the next edge: both ``ready`` outputs are low from the second cycle after
+the flush's handshake edge. Each lane can therefore accept one more record on
+the edge after the flush. Every record that is accepted on the other lane on
+the flush's edge, or on either lane on the edge after it, counts as before the
+flush: a detection is folded into the table that the flush reports and
+clears, and a configuration packet takes effect at this flush's clear. A flush
+on both lanes on one edge is one flush, and so is a flush on the edge after
+another flush, on either lane. A record accepted on the edge before the flush
+is before it too, as at any edge. The block then
 
 1. waits until every accepted record has finished. This counts the ingress
    stages, the crossbar buffers and transport registers, bank queues and
@@ -447,11 +472,13 @@ flush is then still on its way into the ingress stages. The sweep takes the
 flush request one cycle after the handshake and looks at the idle flags from
 the next edge on, two edges after the handshake. The bank pipeline model
 showed the clear running under a record when the decision came one edge
-earlier.
+earlier. A lane's idle flag is low while its ready is high, because a record
+can still be accepted on the coming edge and is only seen a cycle later, so
+the record accepted on the edge after the flush keeps the drain waiting.
 
-Each lane takes a credit for every record at its pin and returns it at the
-next stage for configuration packets, flushes and reserved records, which do
-not enter the crossbar.
+Each lane takes a credit for every record in the cycle after its pin edge and
+returns it in the same cycle for configuration packets, flushes and reserved
+records, which do not enter the crossbar.
 
 Clocks, resets and modes
 ------------------------
@@ -516,8 +543,12 @@ The FIFO is 256 words of 64 bits in two RM_IHPSG13_2P_256x32 macros, written
 on port A by ``core_clk`` and read on port B by ``rpt_clk``. The pointers are
 9-bit binary counters, exchanged in Gray code through two-flop
 synchronizers. The read side prefetches into an output register with a skid
-buffer, so ``rpt_tvalid`` and ``rpt_tdata`` come straight from registers and
-``rpt_tready`` drives only register enables.
+buffer, so ``rpt_tvalid``, ``rpt_tdata`` and ``rpt_tlast`` come straight from
+registers. ``rpt_tready`` is not registered. A word that leaves on an edge
+frees a place on that edge, so ``rpt_tready`` reaches the load enables of the
+output register and the skid buffer, and through the read issue the read
+pointer, its Gray copy and the macros' port B enable, which keeps the stream
+at one word a cycle. The interface description gives its budget.
 
 Scan
 ~~~~
@@ -715,7 +746,8 @@ Unit interfaces
 Every channel between units is a one-cycle ``valid`` transfer without a
 ready, protected by credits. A credit comes back as a one-cycle pulse, and
 the sender starts with the full count after reset. All unit outputs are
-registered, except ``flush_at_pin``, the macro pins, and the free list's
+registered, except ``flush_seen``, ``flush_req``, ``cfg_valid`` (decoded from
+the pin register), the macro pins, and the free list's
 ``free_pop`` (combinational, popping on the edge at which the pool takes the
 entry) and ``top_valid`` and ``top_index`` (from the prefetch buffer
 through a 4:1 multiplexer).
@@ -744,12 +776,12 @@ through a 4:1 multiplexer).
   the bucket in ``rpt_bucket`` and ``{by_peak, by_count}`` in ``rpt_reason``.
   The multiplexer forms the report word, using the live seed to invert the
   hash.
-* ``flush_at_pin`` is combinational: a flush handshake at this lane's pins
-  on the coming edge. It closes the other lane too.
+* ``flush_seen`` is combinational from the pin register: a flush accepted on
+  the last edge. It closes the other lane too, on the coming edge.
 * ``flush_req`` is a pulse one cycle after a flush handshake. ``drop`` is a
   pulse for each dropped record. ``copy_live`` is a pulse after the clear.
-* ``lanes_open`` is a level from the sweep. A lane's ready also stays low
-  from a flush handshake until the sweep has lowered ``lanes_open``.
+* ``lanes_open`` is a level from the sweep, which lowers it on the edge at
+  which both lanes close.
 * The sweep acts on ``flush_req`` only while the lanes are open.
   ``clear_active`` comes out of reset high, and ``copy_live`` follows the
   taken summary, or the clear after reset, with the lanes opening one cycle

@@ -9,8 +9,8 @@ module rda_lane_ingress #(
     input  wire         det_valid,
     input  wire [95:0]  det_data,
     output wire         det_ready,
-    output wire         flush_at_pin,
-    input  wire         other_flush_at_pin,
+    output wire         flush_seen,
+    input  wire         other_flush_seen,
     input  wire         lanes_open,
     input  wire [639:0] live_origins,
     input  wire [2:0]   live_bin_shift,
@@ -33,73 +33,70 @@ module rda_lane_ingress #(
 
     reg ready_q;
     reg pin_valid;
+    reg pin_ready;
     reg [95:0] pin_data;
 
     assign det_ready = ready_q;
 
-    // Handshake at the pins
-    wire take = det_valid & ready_q;
-
-    assign flush_at_pin = take & (det_data[95:94] == KIND_FLUSH);
-
-    // Capture the record on every edge, because the next stage takes it at once
+    // Pin registers
+    // Valid and data go straight into flops with no reset and no enable, and
+    // the ready that the sender saw on the same edge is kept beside them.
     always @(posedge clk) begin
-        pin_data <= det_data;
+        pin_valid <= det_valid;
+        pin_data  <= det_data;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pin_valid <= 1'b0;
+            pin_ready <= 1'b0;
         end else begin
-            pin_valid <= take;
+            pin_ready <= ready_q;
         end
     end
 
+    // Handshake, decided one cycle after the pin edge
+    wire take = pin_valid & pin_ready;
+
     // Decode the record kind
     wire [1:0] pin_kind = pin_data[95:94];
-    wire pin_detection = pin_valid & (pin_kind == KIND_DETECTION);
+    wire pin_detection = take & (pin_kind == KIND_DETECTION);
 
-    assign cfg_valid = pin_valid & (pin_kind == KIND_CONFIG);
+    assign cfg_valid = take & (pin_kind == KIND_CONFIG);
     assign cfg_addr  = pin_data[93:88];
     assign cfg_data  = pin_data[39:0];
-    assign flush_req = pin_valid & (pin_kind == KIND_FLUSH);
+    assign flush_req = take & (pin_kind == KIND_FLUSH);
+    assign flush_seen = flush_req;
 
     // Lane buffer credits
-    // Every accepted record takes a credit at the pin, and any kind but a
-    // detection returns it here, which keeps the kind decode off the pin path.
+    // Every accepted record takes a credit in the cycle after its pin edge,
+    // and any kind but a detection returns it in the same cycle.
     reg [3:0] credits;
-    wire      return_local = pin_valid & (pin_kind != KIND_DETECTION);
+    wire      return_local = take & (pin_kind != KIND_DETECTION);
     wire [3:0] credits_returned = credits + {3'b0, out_credit} + {3'b0, return_local};
+    wire [3:0] credits_next = credits_returned - {3'b0, take};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             credits <= LANE_CREDITS;
         end else begin
-            credits <= credits_returned - {3'b0, take};
-        end
-    end
-
-    // Close both lanes from a flush until the lanes have been reopened
-    reg flush_hold;
-    wire flush_hold_next = lanes_open & (flush_hold | flush_at_pin | other_flush_at_pin);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            flush_hold <= 1'b0;
-        end else begin
-            flush_hold <= flush_hold_next;
+            credits <= credits_next;
         end
     end
 
     // Registered ready
-    // The raw reset pin closes the lane on the edge that first samples it.
-    wire credit_left = take ? (credits_returned > 4'd1) : (credits_returned != 4'd0);
+    // A record may be taken on the coming edge while the ready is high and
+    // is not counted until the cycle after it, so the ready stays high only
+    // with one credit left beyond that record. A flush on either lane closes
+    // both lanes on the edge after its pin edge, the same edge at which the
+    // sweep lowers lanes_open. The raw reset pin closes the lane on the edge
+    // that first samples it.
+    wire credit_left = ready_q ? (credits_next > 4'd1) : (credits_next != 4'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
         end else begin
-            ready_q <= rst_pin_n & lanes_open & ~flush_hold_next & credit_left;
+            ready_q <= rst_pin_n & lanes_open & ~flush_seen & ~other_flush_seen & credit_left;
         end
     end
 
@@ -221,12 +218,13 @@ module rda_lane_ingress #(
         out_bank   <= bank;
     end
 
-    // Idle once every credit is home and nothing is at the pins
+    // Idle once every credit is home, nothing is in the pin registers and
+    // the ready is low, so that no record can be taken on the coming edge
     always @(posedge clk) begin
         if (!rst_n) begin
             idle <= 1'b0;
         end else begin
-            idle <= ~take & (credits == LANE_CREDITS);
+            idle <= ~take & ~ready_q & (credits == LANE_CREDITS);
         end
     end
 

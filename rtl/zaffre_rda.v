@@ -54,8 +54,8 @@ module zaffre_rda #(
     wire [15:0]  live_seed;
 
     wire         lanes_open;
-    wire         flush0_at_pin;
-    wire         flush1_at_pin;
+    wire         flush0_seen;
+    wire         flush1_seen;
     wire         flush0_req;
     wire         flush1_req;
     wire         clear_active;
@@ -122,8 +122,8 @@ module zaffre_rda #(
         .det_valid        (det0_valid),
         .det_data         (det0_data),
         .det_ready        (det0_ready),
-        .flush_at_pin     (flush0_at_pin),
-        .other_flush_at_pin (flush1_at_pin),
+        .flush_seen       (flush0_seen),
+        .other_flush_seen (flush1_seen),
         .lanes_open       (lanes_open),
         .live_origins     (live_origins),
         .live_bin_shift   (live_bin_shift),
@@ -148,8 +148,8 @@ module zaffre_rda #(
         .det_valid        (det1_valid),
         .det_data         (det1_data),
         .det_ready        (det1_ready),
-        .flush_at_pin     (flush1_at_pin),
-        .other_flush_at_pin (flush0_at_pin),
+        .flush_seen       (flush1_seen),
+        .other_flush_seen (flush0_seen),
         .lanes_open       (lanes_open),
         .live_origins     (live_origins),
         .live_bin_shift   (live_bin_shift),
