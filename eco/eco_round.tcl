@@ -167,7 +167,7 @@ write_verilog -remove_cells $fill_masters [file join $eco_dir ${design}_round${r
 save_stage round$round
 
 # Time the round's extraction
-extract_parasitics -ext_model_file $extraction_rules
+extract_layout
 write_spef [file join $eco_dir round$round.spef]
 write_corner_spefs [file join $eco_dir round$round.spef]
 time_extracted [file join $eco_dir round$round.spef]

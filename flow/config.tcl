@@ -102,6 +102,8 @@ set macro_strap_offset 20.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density [setting PLACE_DENSITY 0.60]
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # Clock trees and repair
 set clock_cluster_size 8
@@ -176,6 +178,31 @@ proc read_corner_spefs {spef} {
     foreach {corner factor} $::corner_capacitance {
         read_spef -corner $corner [corner_spef $spef $corner]
     }
+}
+
+# Extract the routed layout with the technology LEF's via resistances
+# The platform's wire values, which the placement and global-route estimates need, also set every via
+# to a tenth of its resistance in the technology LEF or less, and extraction reads the via resistance
+# from the layer. The clock nets then came out two to four times less resistive than sign-off extracts them.
+proc extract_layout {} {
+    set lef [open $::tech_lef]
+    set layer ""
+    set cut 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set cut 0
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set cut 0
+        }
+    }
+    close $lef
+    extract_parasitics -ext_model_file $::extraction_rules
 }
 
 # Write the database and its DEF

@@ -68,7 +68,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair slew, load and fanout on the tree's nets and their neighbours
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 
 # Repair setup at the slow corner

@@ -19,9 +19,11 @@ repair_tie_fanout -separation 0 $tie_low_master/L_LO
 repair_tie_fanout -separation 0 $tie_high_master/L_HI
 detailed_placement
 
-# Repair slew, load and fanout at the slow corner
+# Repair slew, load and fanout at the slow corner, keeping a fifth of each limit in hand
+# Routing loads a net more than the placement estimate, and a driver repaired only to the limit was
+# found driving 0.31 pF against 0.30 at the end, and at 1.2 ns of slew on the worst setup path.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 
 # Repair setup at the slow corner, with the derates of the constraints

@@ -31,10 +31,15 @@ foreach scene [sta::scenes] {
         [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
 }
 
+# Repair setup on the global routes, the first wires that load the nets as the router will
+# The repairs before the tree saw only placement estimates, which left small drivers on long nets.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
 # Repair hold on the global routes in both modes, with the wider margin at the macros
 # The extra hold uncertainty on the macro clock pins stands for that margin.
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
-global_route -start_incremental
 foreach mode {shift func} {
     set ::SIGNOFF_MODE $mode
     read_timing
@@ -84,7 +89,7 @@ save_stage final
 unset_clock_uncertainty -hold $macro_clock_pins
 # Read the parasitics before the constraints, since the port budgets take their reference register from
 # the extracted clock arrivals, and again after them, since the constraints set the port loads.
-extract_parasitics -ext_model_file $extraction_rules
+extract_layout
 write_spef [file join $layout_dir final.spef]
 write_corner_spefs [file join $layout_dir final.spef]
 foreach mode {func shift} {
