@@ -23,6 +23,7 @@ help:
 	@echo "make early      sign-off constraint checks on the placed design"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make latency    write-latency check"
+	@echo "make lane-registers  lane pins straight into flops, on the synthesized and placed netlists"
 	@echo "make ci         everything that CI runs"
 
 include tools/tools.mk
@@ -33,6 +34,7 @@ include tools/tools.mk
 -include tools/bench.mk
 include mk/model.mk
 -include mk/latency.mk
+-include mk/lanes.mk
 -include mk/scan.mk
 -include tools/xcheck.mk
 
@@ -66,7 +68,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Everything that CI runs, each step reported, with a count at the end
-CI_STEPS = function synth layout-gate place eqcheck-place early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault
+CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \
@@ -85,7 +87,7 @@ signoff:
 	$(MAKE) --no-print-directory synth place route gds clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist latency latency-fault check-floorplan
-	$(MAKE) --no-print-directory eco eco-gds eco-check
+	$(MAKE) --no-print-directory eco eco-gds eco-check lane-registers-final
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco
 	$(MAKE) --no-print-directory views
 
