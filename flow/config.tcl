@@ -57,6 +57,14 @@ set tie_high_master sg13g2_tiehi
 # Floorplan
 set start_utilization 0.53
 set aspect_ratio 1.6
+
+# Outline and channels frozen with release 1.0
+# The floorplan derives them from the synthesized cell areas, which move with every netlist. The
+# outline, macro placement, pins and clock roots stay as release 1.0 drew them, so these sizes stand.
+set frozen_floorplan {
+    core_width 1570.56 core_height 2513.70
+    bank_channel 180.38 pool_channel 267.32 fifo_channel 81.38
+}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_name CoreSite

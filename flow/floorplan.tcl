@@ -51,9 +51,18 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "floorplan: core %.2f x %.2f um, %.3f mm2, height %.3f x width, utilization %.1f%%" \
+puts [format "floorplan: derived core %.2f x %.2f um, %.3f mm2, height %.3f x width, utilization %.1f%%" \
     $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
     [expr {$core_height / $core_width}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Keep the frozen outline, and report how this netlist alone would size it
+set core_width [dict get $frozen_floorplan core_width]
+set core_height [dict get $frozen_floorplan core_height]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: frozen core %.2f x %.2f um, die %.2f x %.2f um, %.4f mm2, utilization %.1f%% at start" \
+    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \

@@ -158,6 +158,13 @@ foreach bank $banks {
 set bank_channel [channel_for $bank_area $bank_width $bank_height 0.0]
 set pool_channel [channel_for [unit_area_of pool] $bank_width $bank_height 0.0]
 set fifo_channel [channel_for [unit_area_of fifo] $fifo_width $fifo_height $fifo_channel_min]
+puts [format "macros: derived bank channel %.2f um, pool channel %.2f um, FIFO channel %.2f um" \
+    $bank_channel $pool_channel $fifo_channel]
+
+# Keep the channels of the frozen floorplan
+foreach name {bank_channel pool_channel fifo_channel} {
+    set $name [dict get $frozen_floorplan $name]
+}
 set bank_pitch [expr {2 * $bank_height + $bank_channel}]
 set north_count [expr {$bank_count - $south_count}]
 set pair_gaps [expr {max(0, $south_count - 1) + max(0, $north_count - 1)}]
