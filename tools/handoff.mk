@@ -7,6 +7,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_SDC ?= constraints/zaffre_rda.sdc
 CORE_PERIOD ?=
 HANDOFF_SESSIONS = physical sdc-func sdc-shift liberty-slow liberty-typical liberty-fast
+HANDOFF_TIMING = timing-func-slow timing-func-typical timing-func-fast timing-shift-slow timing-shift-typical timing-shift-fast
+HANDOFF_SIGNOFF ?= $(if $(filter $(BUILD)/layout,$(HANDOFF_LAYOUT)),$(BUILD)/signoff/full)
 HANDOFF_INPUTS = final.odb final.def final.spef final.gds
 
 .PHONY: handoff check-handoff
@@ -34,5 +36,18 @@ handoff:
 	done
 	@$(MAKE) --no-print-directory check-handoff HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) CORE_PERIOD=$(CORE_PERIOD)
 
+# Time the views one corner and mode a session, then compare them with the DEF and with sign-off's slacks.
+# A session that fails leaves its figures out, and the comparison fails on them. The base layout's views
+# are compared with sign-off's run in build/signoff/full, and others only where HANDOFF_SIGNOFF is given.
 check-handoff:
-	python3 flow/check_handoff.py --core-period $(or $(CORE_PERIOD),8.70) $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR)/timing
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@for session in $(HANDOFF_TIMING); do \
+	    log=$(HANDOFF_DIR)/logs/$$session.log; \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION=$$session THREADS=$(HANDOFF_THREADS) \
+	        laypnr -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $$log 2>&1 || \
+	        { tail -n 20 $$log; echo "check-handoff: $$session failed, log in $$log"; }; \
+	    grep -h "^handoff: .* mode, " $$log || true; \
+	done
+	python3 flow/check_handoff.py --core-period $(or $(CORE_PERIOD),8.70) $(if $(HANDOFF_SIGNOFF),--signoff $(HANDOFF_SIGNOFF)) \
+	    $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DIR)
