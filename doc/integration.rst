@@ -14,9 +14,11 @@ Views
 
 ``make handoff`` writes the views of the routed layout in ``build/layout``
 into ``build/handoff/base``. It reads the layout as it stands and never
-rebuilds it, and it ends with ``make check-handoff``, which compares the
-views with the routed DEF and prints PASS or FAIL. The logs are in
-``logs/`` beside the views.
+rebuilds it, and it ends with ``make check-handoff``. That target compares
+the views with the routed DEF, times them at every corner, compares their
+worst slacks with sign-off's on the same layout (see *Timing with the
+views*), and prints PASS or FAIL. The logs are in ``logs/`` beside the views,
+and the timing figures and worst paths in ``timing/``.
 
 .. table:: Hand-off views
 
@@ -33,10 +35,20 @@ views with the routed DEF and prints PASS or FAIL. The logs are in
    ``zaffre_rda.v``                     netlist without fill cells
    ``zaffre_rda_pg.v``                  the same netlist with ``VDD`` and ``VSS``
                                         connections
-   ``zaffre_rda.spef``                  parasitics of the layout, nominal RC
+   ``zaffre_rda_slow_1p08V_125C.spef``  parasitics for the slow corner, the
+                                        extraction with its capacitance times 1.12
+   ``zaffre_rda_typ_1p20V_25C.spef``    parasitics for the typical corner, the
+                                        extraction with nominal RC
+   ``zaffre_rda_fast_1p32V_m40C.spef``  parasitics for the fast corner, the
+                                        extraction with its capacitance times 0.88
    ``zaffre_rda_func.sdc``,             constraints of each mode as sign-off reads
    ``zaffre_rda_shift.sdc``             them
    ===================================  ==============================================
+
+Each SPEF belongs to the corner in its name, and each timing view is written
+with the SPEF of its own corner. The constraints are written with the slow
+corner's SPEF, so each port delay refers to a register near the mean clock
+arrival at the slow corner.
 
 Placement and supply
 --------------------
@@ -75,12 +87,13 @@ ahead of the registers. Balance your tree to the longest figure.
    ============  ===============  ===============  ===============
    clock         slow             typical          fast
    ============  ===============  ===============  ===============
-   ``core_clk``  1.195 to 1.767   0.791 to 1.131   0.549 to 0.791
-   ``rpt_clk``   0.097 to 0.521   0.066 to 0.337   0.050 to 0.242
+   ``core_clk``  1.299 to 1.857   0.839 to 1.197   0.567 to 0.842
+   ``rpt_clk``   0.102 to 0.557   0.069 to 0.355   0.052 to 0.244
    ============  ===============  ===============  ===============
 
-These figures are those of ``make handoff`` on the base layout, and they
-carry no on-chip variation, so your own derate applies to them.
+These figures are those of ``make handoff`` on the second layout of run
+``handoff_corners``, and they carry no on-chip variation, so your own derate
+applies to them.
 
 Port budgets
 ------------
@@ -108,22 +121,22 @@ the hold or the early delay. Setup and hold are taken at ideal input edges,
 and the delays at 20 fF. Each figure is the worst over the interface's pins
 and over rising and falling data.
 
-.. table:: Port budgets and the views' figures, ns (``make handoff`` on the base layout)
+.. table:: Port budgets and the views' figures, ns (``make handoff``, second layout of run ``handoff_corners``)
 
    ===================  ==========  ====================  ===============  ===============
    interface            clock       outside the block     slow corner      fast corner
    ===================  ==========  ====================  ===============  ===============
-   lane inputs          core_clk    65% (5.655)           setup 0.320      hold 0.615
-   lane ready           core_clk    65% (5.655)           late 2.436       early 1.037
-   ``rpt_tready``       rpt_clk     4.5                   setup 2.337      hold -0.057
-   report outputs       rpt_clk     4.5                   late 1.514       early 0.457
-   ``core_rst_n``       core_clk    50%                   setup -0.207     hold 0.525
-   ``rpt_rst_n``        rpt_clk     50%                   setup 0.393      hold -0.031
-   ``scan_in[7:0]``     core_clk    50%                   setup -0.633     hold 0.555
-   ``scan_out[7:0]``    core_clk    50%                   late 3.435       early 1.073
-   ``scan_in[8]``       rpt_clk     50%                   setup 0.313      hold -0.029
-   ``scan_out[8]``      rpt_clk     50%                   late 1.686       early 0.713
-   ``scan_en``          core_clk    50%                   setup 7.888      hold 0.492
+   lane inputs          core_clk    65% (5.655)           setup -0.626     hold 0.622
+   lane ready           core_clk    65% (5.655)           late 2.607       early 1.048
+   ``rpt_tready``       rpt_clk     4.5                   setup 2.133      hold -0.037
+   report outputs       rpt_clk     4.5                   late 1.713       early 0.470
+   ``core_rst_n``       core_clk    50%                   setup -0.491     hold 0.544
+   ``rpt_rst_n``        rpt_clk     50%                   setup 0.549      hold -0.031
+   ``scan_in[7:0]``     core_clk    50%                   setup -0.345     hold 0.566
+   ``scan_out[7:0]``    core_clk    50%                   late 3.482       early 1.069
+   ``scan_in[8]``       rpt_clk     50%                   setup 0.649      hold -0.081
+   ``scan_out[8]``      rpt_clk     50%                   late 1.570       early 0.673
+   ``scan_en``          core_clk    50%                   setup 8.058      hold 0.428
    ===================  ==========  ====================  ===============  ===============
 
 The shift period is 40 ns, so the scan budgets are 20 ns. ``scan_en`` fans
@@ -143,43 +156,49 @@ inputs already contain the block's 5% derate, but not its clock uncertainty,
 so your own uncertainty applies to them.
 
 For flat timing, read ``zaffre_rda.v`` with the cell Liberty of the flow
-platform (revision 0.1.3, as sign-off reads it) and the kit's SRAM views,
-``zaffre_rda.spef`` with ``read_spef -path`` and the block's SDC of the mode.
-The SDC names no library, so every corner can read it.
+platform (revision 0.1.3, as sign-off reads it) and the kit's SRAM views of
+one corner, the SPEF of the same corner with ``read_spef -path``, and the
+block's SDC of the mode. The SDC names no library, so every corner can read
+it.
 
-The slow view's setup at the lane inputs equals the block's own timing report
-(the same SDC without drivers, slow corner, the same Liberty and parasitics,
-in OpenSTA) less the setup uncertainty of 0.261 ns. The two agree within 3 ps
-at all 194 lane inputs and within 1 ps at 193 of them, for example at
-``det0_data[5]`` (-0.934 ns) and ``det0_valid`` (0.320 ns). The block's
-netlist, SPEF and func SDC, timed alone one corner at a time in OpenSTA, give
-the func slacks below, against those of the sign-off run ``cell_liberty``.
+``make check-handoff`` times the block in this way on its own, in both modes
+at all three corners, one corner a session. It compares each worst setup and
+hold slack with sign-off's figure for the same mode and corner in the
+``report.json`` of sign-off's run on the same layout (``build/signoff/full``,
+or the folder that ``HANDOFF_SIGNOFF`` names). That report must list the
+routed DEF with the same checksum and time ``core_clk`` at the revision's
+period. The check fails when a slack differs from sign-off's by more than
+0.05 ns, when a figure is missing or cannot be read, and when there is no
+sign-off report. The typical SPEF read in place of the slow one failed it on
+both layouts of run ``handoff_corners``, by 0.294 ns of func setup on the
+first and by 0.068 ns of shift setup on the second.
 
-.. table:: Func slacks, flat with the hand-off files and in sign-off, ns
+.. table:: Func slacks of the views and of sign-off, ns (second layout of run ``handoff_corners``)
 
-   ========  ===========  ===============  ===========  ===============
-   corner    setup, flat  setup, sign-off  hold, flat   hold, sign-off
-   ========  ===========  ===============  ===========  ===============
-   slow      0.691        0.355            0.052        0.188
-   typical   1.455        1.474            0.059        0.110
-   fast      1.886        1.931            0.051        0.053
-   ========  ===========  ===============  ===========  ===============
+   ========  ============  ===============  ===========  ===============
+   corner    setup, views  setup, sign-off  hold, views  hold, sign-off
+   ========  ============  ===============  ===========  ===============
+   slow      1.217         1.230            0.172        0.169
+   typical   2.013         2.028            0.109        0.095
+   fast      2.287         2.307            0.061        0.043
+   ========  ============  ===============  ===========  ===============
 
-The difference comes from the parasitics. The hand-off SPEF is one nominal
-extraction, while sign-off extracts its own from the routed DEF, with about
-3% less wire capacitance in all, and scales its capacitance by 1.12 at the
-slow corner and 0.88 at the fast corner. The worst slow path of sign-off,
-from a queue count of the pool to its current item through small inverters
-that drive long wires, has 0.861 ns of slack with the hand-off SPEF and
-0.355 ns with sign-off's. With sign-off's parasitics, the same netlist gives
-the sign-off slacks to 0.1 ps at the slow corner. At the typical and fast
-corners the constraints count as well. The func SDC holds the reference
-register of each port delay as it was chosen at the slow corner with the
-nominal SPEF, and sign-off chooses it again at each corner. With sign-off's
-parasitics and the constraints read as sign-off reads them, the netlist
-gives the sign-off slacks within 1 ps at all three corners. The nominal SPEF
-is therefore optimistic for setup at the slow corner, so apply your own
-corner scaling to its capacitance there.
+In shift mode the setup slacks agree within 0.006 ns, and the hold slacks are
+those of func mode. What is left comes from the extraction and from the
+reference registers of the port delays (see below). Sign-off extracts its own
+parasitics from the routed DEF, and on this layout its resistance was within
+0.5% of the flow's and its wire capacitance about 3% lower. The first layout of
+the run was extracted before the flow counted via resistance, and there
+sign-off's resistors added up to four times the flow's and the largest
+difference was 0.030 ns, in setup at the slow corner. On both layouts the
+views read setup low and hold high, hold by up to 0.026 ns at a lane input
+at the fast corner. Keep that much hold margin when you time the views.
+
+On the release 1.0 layout, whose views were written with the nominal SPEF,
+the slow view's setup at the lane inputs equalled the block's own timing
+report (the same SDC without drivers, slow corner, the same Liberty and
+parasitics) less the setup uncertainty of 0.261 ns, within 3 ps at all 194
+lane inputs. That comparison has not been repeated with the corner SPEFs.
 
 What the views leave out or estimate
 ------------------------------------
@@ -188,9 +207,21 @@ What the views leave out or estimate
   characterized at -55 C, not -40 C, and they ignore the ``A_DLY`` and
   ``B_DLY`` pins. No port arc passes through a macro, but the shortest
   clock-tree latency is a macro clock pin.
-* One extraction with nominal RC serves all three corners. Sign-off extracts
-  its own parasitics.
-* The timing views hold no power.
+* The slow and fast SPEFs are the flow's one extraction with its capacitance
+  scaled, and resistance is not scaled, as in sign-off. Sign-off extracts its
+  own parasitics, with about 3% less wire capacitance. The release 1.0 ECO
+  layout was extracted without via resistance, and its views read the slow
+  corner's hold at a report FIFO SRAM input 0.083 ns below sign-off's worst,
+  over the tolerance of the check (run ``handoff_corners``).
+* The SDC names one reference register for each port delay, the one nearest
+  the mean clock arrival with the slow corner's SPEF. Sign-off picks its own
+  at each corner from its own parasitics, and on both layouts of run
+  ``handoff_corners`` it picked another register at every corner, so the port
+  paths of the views count from another clock arrival than sign-off's.
+* The views hold no power. The Liberty views have no leakage or internal
+  power, and no view carries the workload's activity, so the block's power
+  at the chip comes only from the figure under *Placement and supply* or from
+  your own analysis of the netlist with your own activity.
 * The timing views leave out the two false paths through ``scan_en``
   between the clocks, so a ``scan_en`` that you time on one clock is also
   checked against the other.
@@ -211,6 +242,12 @@ The 120 MHz revision is an ECO on the routed database, written to
 ``CORE_PERIOD`` sets the core period of the constraints and so the lane
 budgets (65% of 8.33 ns), and the check fails if the func SDC holds another
 period. Without it the target assumes 8.70 ns.
+
+The ECO round writes its corner SPEFs under its round's name, so the target
+scales the revision's extraction itself, with the same factors. The check
+times these views as well, but compares them with sign-off only when you add
+``HANDOFF_SIGNOFF=build/signoff/eco``. On the release 1.0 ECO layout that
+comparison failed at the slow corner's hold, as listed above.
 
 Room for metal-only changes
 ---------------------------

@@ -2,6 +2,8 @@
 """Hand-off view check"""
 
 import argparse
+import hashlib
+import json
 import pathlib
 import re
 import sys
@@ -10,6 +12,12 @@ DESIGN = "zaffre_rda"
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 CHIP_LAYERS = ("TopMetal2",)
+MODES = ("func", "shift")
+# The views, timed one corner a session with that corner's SPEF, must give sign-off's worst slacks within
+# this. Sign-off extracts its own parasitics, with about 3% less capacitance, and picks its own reference
+# register for the port delays, which moves a worst slack by a few tens of picoseconds. The nominal SPEF
+# read at the slow corner can be off by several times this.
+TOLERANCE_NS = 0.05
 
 misses = []
 
@@ -304,20 +312,77 @@ def check_netlist(netlist_path, expected):
             miss(f"{netlist_path.name}: port {name} is {ports[name]}, the DEF has {expected[name]['direction']}")
 
 
-# Look at the heads of the parasitics and the GDS
+# Look at the heads of each corner's parasitics and of the GDS
 def check_heads(folder):
-    spef_path = folder / f"{DESIGN}.spef"
+    spef_paths = [folder / f"{DESIGN}_{corner}.spef" for corner in CORNERS]
     gds_path = folder / f"{DESIGN}.gds"
-    for path in (spef_path, gds_path):
+    for path in spef_paths + [gds_path]:
         if not path.is_file() or path.stat().st_size == 0:
             raise ValueError(f"{path} is missing or empty")
-    with open(spef_path, "rb") as spef:
-        if not re.search(rf'^\*DESIGN "{DESIGN}"'.encode(), spef.read(4096), re.M):
-            miss(f"{spef_path.name}: no *DESIGN \"{DESIGN}\" in the header")
+    for spef_path in spef_paths:
+        with open(spef_path, "rb") as spef:
+            if not re.search(rf'^\*DESIGN "{DESIGN}"'.encode(), spef.read(4096), re.M):
+                miss(f"{spef_path.name}: no *DESIGN \"{DESIGN}\" in the header")
     gds = gds_path.read_bytes()
     if gds[:4] != b"\x00\x06\x00\x02" or DESIGN.encode() not in gds:
         miss(f"{gds_path.name}: no GDS header or no cell {DESIGN}")
-    print(f"check_handoff: {spef_path.name} and {gds_path.name} read")
+    print(f"check_handoff: {', '.join(path.name for path in spef_paths)} and {gds_path.name} read")
+
+
+# Read the worst slacks of one timing session of the views
+def read_slacks(path, mode, corner):
+    fields = dict(line.split(None, 1) for line in read_text(path).splitlines() if line.strip())
+    if (fields.get("mode"), fields.get("corner")) != (mode, corner):
+        raise ValueError(f"{path} holds mode {fields.get('mode')} at {fields.get('corner')}")
+    slacks = {}
+    for check in ("setup", "hold"):
+        value = fields.get(f"{check}_slack_ns", "")
+        if not re.fullmatch(r"-?\d+\.\d+", value.strip()):
+            raise ValueError(f"{path}: cannot read the {check} slack '{value.strip()}'")
+        slacks[check] = float(value)
+    return slacks, fields.get("parasitics", "").strip()
+
+
+# Compare the views' own timing with sign-off's worst slacks of the same layout
+def check_timing(folder, signoff_dir, def_file, core_period):
+    report_path = signoff_dir / "report.json"
+    if not report_path.is_file():
+        miss(f"no sign-off report at {report_path}, so the views' slacks have nothing to be compared with "
+             f"(run sign-off's timing on this layout first)")
+        return
+    report = json.loads(read_text(report_path))
+    figures = report.get("figures")
+    inputs = report.get("inputs")
+    if not isinstance(figures, dict) or not isinstance(inputs, dict):
+        raise ValueError(f"{report_path} has no figures or no inputs")
+    digest = hashlib.sha256(def_file.read_bytes()).hexdigest()
+    if digest not in inputs.values():
+        miss(f"{report_path} was run on another layout than {def_file}")
+        return
+    if figures.get("period_core_clk_ns") != core_period:
+        miss(f"{report_path} times core_clk at {figures.get('period_core_clk_ns')} ns, not {core_period} ns")
+        return
+    print(f"check_handoff: {report_path}: {report.get('name')}, {report.get('verdict')}, "
+          f"on this layout, tolerance {TOLERANCE_NS:.3f} ns")
+    for mode in MODES:
+        for corner in CORNERS:
+            try:
+                slacks, parasitics = read_slacks(folder / "timing" / f"{mode}_{corner}.txt", mode, corner)
+            except (OSError, UnicodeDecodeError, ValueError) as error:
+                miss(f"no slacks of the views in {mode} mode at {corner}: {error}")
+                continue
+            for check, own in slacks.items():
+                key = f"{check}_slack_{mode}_{corner}_ns"
+                theirs = figures.get(key)
+                if isinstance(theirs, bool) or not isinstance(theirs, (int, float)):
+                    miss(f"{report_path.name}: no figure {key}")
+                    continue
+                line = (f"{mode} {corner} {check}: views {own:+.3f} ns with {parasitics}, "
+                        f"sign-off {theirs:+.3f} ns, difference {own - theirs:+.3f} ns")
+                if abs(own - theirs) > TOLERANCE_NS:
+                    miss(f"{line}, over {TOLERANCE_NS:.3f}")
+                else:
+                    print(f"check_handoff: {line}")
 
 
 # Run one part, and count a view that cannot be read as a miss
@@ -333,6 +398,8 @@ def main():
     parser.add_argument("def_file", type=pathlib.Path, help="routed DEF of the layout")
     parser.add_argument("folder", type=pathlib.Path, help="hand-off folder")
     parser.add_argument("--core-period", type=float, default=8.70, help="core clock period of the revision, ns")
+    parser.add_argument("--signoff", type=pathlib.Path,
+                        help="sign-off's output folder of the same layout, with its report.json")
     args = parser.parse_args()
     try:
         width, height, def_pins, core_rows = read_def(args.def_file)
@@ -351,6 +418,10 @@ def main():
         attempt(check_netlist, args.folder / f"{DESIGN}.v", signals)
         attempt(check_netlist, args.folder / f"{DESIGN}_pg.v", def_pins)
         attempt(check_heads, args.folder)
+        if args.signoff:
+            attempt(check_timing, args.folder, args.signoff, args.def_file, args.core_period)
+        else:
+            print("check_handoff: the views' slacks are not compared with sign-off, since no sign-off folder is given")
     print(f"check_handoff: {len(misses)} misses")
     print("FAIL" if misses else "PASS")
     return 1 if misses else 0

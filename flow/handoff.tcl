@@ -4,7 +4,21 @@ source [file join [file dirname [info script]] config.tcl]
 set handoff_dir [setting HANDOFF_DIR build/handoff/base]
 set session [setting HANDOFF_SESSION physical]
 file mkdir $handoff_dir
-set spef [file join $layout_dir final.spef]
+
+# Corners of the views
+set typical_libs [list $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+    lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+set corner_views [dict create \
+    slow    [list slow_1p08V_125C $slow_libs] \
+    typical [list typ_1p20V_25C $typical_libs] \
+    fast    [list fast_1p32V_m40C $fast_libs]]
+
+# Name the hand-off parasitics of a corner
+proc handoff_spef {corner} {
+    return [file join $::handoff_dir ${::design}_[lindex [dict get $::corner_views $corner] 0].spef]
+}
 
 # Report a written view and its size
 proc report_written {path} {
@@ -31,11 +45,29 @@ if {$session eq "physical"} {
     write_verilog -include_pwr_gnd -remove_cells $fill_masters $power_netlist
     report_written $power_netlist
 
-    # Copy the extracted parasitics and the GDS
-    foreach extension {spef gds} {
-        set target [file join $handoff_dir $design.$extension]
-        file copy -force [file join $layout_dir final.$extension] $target
-        report_written $target
+    # Copy the GDS
+    set gds [file join $handoff_dir $design.gds]
+    file copy -force [file join $layout_dir final.gds] $gds
+    report_written $gds
+
+    # Copy the extraction as the typical corner's parasitics
+    set spef [file join $layout_dir final.spef]
+    file copy -force $spef [handoff_spef typical]
+    report_written [handoff_spef typical]
+
+    # Copy the slow and fast corner copies of the extraction
+    # A layout whose copies are missing (the ECO round writes them under its round's name) gets them
+    # scaled here, as the flow scales them. A copy older than the extraction is refused.
+    foreach {corner factor} $corner_capacitance {
+        set source [corner_spef $spef $corner]
+        if {![file exists $source]} {
+            puts [exec python3 [file join $flow_dir scale_spef.py] $spef [handoff_spef $corner] $factor]
+        } elseif {[file mtime $source] < [file mtime $spef]} {
+            error "handoff: $source is older than $spef"
+        } else {
+            file copy -force $source [handoff_spef $corner]
+        }
+        report_written [handoff_spef $corner]
     }
     exit
 }
@@ -48,10 +80,11 @@ if {[regexp {^sdc-(func|shift)$} $session -> mode]} {
     set_thread_count $thread_count
     read_libraries
     read_db [file join $layout_dir final.odb]
-    read_spef $spef
+    read_spef [handoff_spef slow]
 
     # Read the constraints on the built tree
-    # The parasitics are read first, so that the port budgets refer to the extracted clock arrival.
+    # The slow corner's parasitics are read first, so that each port budget refers to a register near
+    # the mean clock arrival at the slow corner.
     set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
     read_sdc $sdc_file
@@ -63,28 +96,55 @@ if {[regexp {^sdc-(func|shift)$} $session -> mode]} {
     exit
 }
 
+# Time the hand-off netlist at one corner in one mode
+if {[regexp {^timing-(func|shift)-(slow|typical|fast)$} $session -> mode corner]} {
+    # Load the corner's libraries alone, as for its view
+    lassign [dict get $corner_views $corner] suffix libs
+    set_thread_count $thread_count
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    read_verilog [file join $handoff_dir $design.v]
+    link_design $design
+
+    # Read the mode's constraints, then the corner's parasitics, so that the port loads count
+    read_sdc [file join $handoff_dir ${design}_$mode.sdc]
+    read_spef [handoff_spef $corner]
+
+    # Write the worst slacks
+    set setup [format %.4f [worst_slack -max]]
+    set hold [format %.4f [worst_slack -min]]
+    set timing_dir [file join $handoff_dir timing]
+    file mkdir $timing_dir
+    set figures [file join $timing_dir ${mode}_$suffix.txt]
+    set report [open $figures w]
+    puts $report "mode $mode\ncorner $suffix\nparasitics [file tail [handoff_spef $corner]]"
+    puts $report "setup_slack_ns $setup\nhold_slack_ns $hold"
+    close $report
+    puts "handoff: $mode mode, $suffix, [file tail [handoff_spef $corner]]: setup $setup ns, hold $hold ns"
+
+    # Write the worst paths beside them
+    set paths [file join $timing_dir ${mode}_${suffix}_paths.rpt]
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $paths
+    report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $paths
+    report_written $figures
+    exit
+}
+
 # Write the timing view of one corner
 if {![regexp {^liberty-(slow|typical|fast)$} $session -> corner]} {
     error "handoff: unknown session '$session'"
 }
 
-# Load exactly one corner in the session
+# Load exactly one corner in the session, with its own parasitics
 # With several corners loaded the fast view takes the slow corner's delays.
-set typical_libs [list $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $macro_masters {
-    lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
-set corner_views [dict create \
-    slow    [list slow_1p08V_125C $slow_libs] \
-    typical [list typ_1p20V_25C $typical_libs] \
-    fast    [list fast_1p32V_m40C $fast_libs]]
 lassign [dict get $corner_views $corner] suffix libs
 set_thread_count $thread_count
 foreach lib $libs {
     read_liberty $lib
 }
 read_db [file join $layout_dir final.odb]
-read_spef $spef
+read_spef [handoff_spef $corner]
 
 # Read the func constraints with scan_en free and no input drivers
 # Left free, scan_en keeps its own arcs and those of the scan inputs in the view. A driver on an
