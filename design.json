@@ -63,8 +63,8 @@
       "+test=core_reset",
       "+test=rpt_reset",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2",
+      "+test=flush_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,19 +2,41 @@ Mutants
 =======
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic and
-runs the twelve testbench runs on each. The first draw left four survivors.
-The testbench was then extended (see the commit that catches the
-origin-bit mutant), and one of them is now caught.
+runs the twelve testbench runs on each. The first draw of release 1.0 left
+four survivors. The testbench was then extended (see the commit that catches
+the origin-bit mutant), and one of them is now caught.
+
+The lane ingress was then changed to register valid and data at the pins and
+decide each handshake a cycle later. The run ``lane_handshake`` checked that
+RTL with the testbench brought to the new handshake rule, which adds the
+``flush_edges`` run and joins the two random seeds in one run, so the bench
+still has twelve runs. It ran the groups lock, design, bench, coverage and
+mutants with four threads::
+
+   signoff run signoff/zaffre_rda.toml --only lock,design,bench,coverage,mutants -j 4
+
+The draw moved into the changed ingress with two mutants: the next state of
+``det0_ready`` stuck at 0 (mutant 6) and the ready term of lane 1's idle flag
+inverted (mutant 97). The runs caught both. No new mutant survived, and the
+three survivors are those of release 1.0.
 
 .. table:: Mutant check
 
-   ================================  ============  ============
-   figure                            first draw    after
-   ================================  ============  ============
-   caught, all modules               27 of 30      28 of 30
-   caught, control logic             19 of 20      19 of 20
-   verdict                           pass          pass
-   ================================  ============  ============
+   ================================  ============  ============  ==================
+   figure                            first draw    after         ``lane_handshake``
+   ================================  ============  ============  ==================
+   caught, all modules               27 of 30      28 of 30      28 of 30
+   caught, control logic             19 of 20      19 of 20      19 of 20
+   set aside by rule and redrawn                   15            15
+   verdict                           pass          pass          pass
+   ================================  ============  ============  ==================
+
+Lines from the run::
+
+   PASS  mutants      2 of 2 items passed, 154 s
+           note: survivor 17 (all): rtl/rda_pool.v:191: bit 7 of the value after 'table_hit_link = table_hit_link | table_link[slot];' inverted ...
+           note: survivor 30 (all): rtl/rda_pool.v:301: the value after 'end else if (next_hop) begin' inverted in 'if (start_walk) begin' ...
+           note: survivor 93 (control): rtl/rda_pool.v:347: '~chain_listed & table_free[slot]' stuck at 1 ...
 
 .. table:: Survivors
 
@@ -25,12 +47,12 @@ origin-bit mutant), and one of them is now caught.
            at 0                                         programs every origin with its low bits
                                                         set and places detections at both ends of
                                                         a bin
-   17      bit 7 of the pending-link table's newest     survives; see below
+   17      bit 7 of the pending-link table's newest     survives in both releases; see below
            link inverted in the table lookup
-   30      the pool's flag "walk passed an entry of     survives; see below
+   30      the pool's flag "walk passed an entry of     survives in both releases; see below
            the same key" inverted outside the start
            of a walk and the step to the next entry
-   93      a pending-table slot taken even when the     survives; see below
+   93      a pending-table slot taken even when the     survives in both releases; see below
            chain is listed or the slot is in use
    ======  ===========================================  =========================================
 
@@ -55,9 +77,11 @@ that slot while it is free. This holds only because a bank has as many
 pending-table slots as pool credits.
 
 A probe outside the testbench, which reached inside the design, confirmed
-this in simulation. The fourth slot was in use for 168, 84 and 84 cycles
-(banks 0, 1 and 2) in ``chain`` and 3,072 cycles (bank 0) in ``pool_full``,
-no request that walks or allocates found it in use, and over 3,399 and 4,647
-compare cycles a copy of the mutant-30 logic never differed from the real
-flag. Sign-off's own proof of these three did not finish within its time
+this in simulation on release 1.0. The fourth slot was in use for 168, 84
+and 84 cycles (banks 0, 1 and 2) in ``chain`` and 3,072 cycles (bank 0) in
+``pool_full``, no request that walks or allocates found it in use, and over
+3,399 and 4,647 compare cycles a copy of the mutant-30 logic never differed
+from the real flag. The probe was not repeated for ``lane_handshake``. The
+argument rests on the pool and the bank alone, which the lane change did not
+touch. Sign-off's own proof of these three did not finish within its time
 limit, so it keeps listing them as survivors; the bars pass with them.

@@ -185,6 +185,16 @@ package rda_model_pkg;
         bit [BANK_COUNT-1:0] allocating_banks;
         bit     drop_order_open;
 
+        // Flush window
+        // A flush is seen in the cycle after its handshake edge and closes the
+        // lanes one edge later, so it takes effect after the records of the
+        // next edge. Those records, and a record on the other lane of the
+        // flush's own edge, are before the flush. A flush on the next edge is
+        // the same flush.
+        bit     flush_open;
+        int     flush_edges_late;
+        int     flush_merged;
+
         // Predicted output, in the order the model made it
         logic [63:0] out_words [$];
         bit          out_last [$];
@@ -202,6 +212,8 @@ package rda_model_pkg;
 
         function new();
             drop_order_open = 0;
+            flush_edges_late = 0;
+            flush_merged = 0;
             reset();
         endfunction
 
@@ -215,6 +227,7 @@ package rda_model_pkg;
             shadow_peak_threshold = 8'd255;
             shadow_seed = 16'd0;
             dropped = 0;
+            flush_open = 0;
             clear_table();
             copy_live();
         endfunction
@@ -246,8 +259,12 @@ package rda_model_pkg;
         endfunction
 
         // Take the records accepted on one edge, lane 0 first
+        // Call on every edge out of reset, with or without a record, so that
+        // a flush from the last edge ends after this edge's records.
         function void accept_edge(bit valid0, logic [95:0] data0, bit valid1, logic [95:0] data1);
+            bit closing;
             bit flush;
+            closing = flush_open;
             flush = 0;
             if (valid0) begin
                 if (data0[95:94] == 2'b10)
@@ -261,15 +278,31 @@ package rda_model_pkg;
                 else
                     accept(data1);
             end
-            if (flush)
+            if (closing) begin
+                if (valid0 || valid1)
+                    flush_edges_late++;
+                if (flush)
+                    flush_merged++;
+                flush_open = 0;
                 do_flush();
+            end else if (flush) begin
+                flush_open = 1;
+            end
+        endfunction
+
+        // Side of a flush on which the records of the coming edge land
+        function string side_of_edge(bit flush_here);
+            if (flush_open)
+                return "before the flush of the last edge";
+            if (flush_here)
+                return "before the flush of this edge";
+            return "in the open table";
         endfunction
 
         function void accept(logic [95:0] data);
             case (data[95:94])
                 2'b00: detect(data);
                 2'b01: configure(data[93:88], data[39:0]);
-                2'b10: do_flush();
                 default: ;
             endcase
         endfunction
@@ -521,9 +554,9 @@ package rda_model_pkg;
         endfunction
 
         function string statistics();
-            return $sformatf("detections %0d, bucket merges %0d, pool merges %0d, new in bucket %0d, new in pool %0d, drops %0d, reports %0d, flushes %0d, longest chain %0d",
+            return $sformatf("detections %0d, bucket merges %0d, pool merges %0d, new in bucket %0d, new in pool %0d, drops %0d, reports %0d, flushes %0d, second flushes %0d, longest chain %0d",
                              detections, merges_bucket, merges_pool, new_bucket, new_pool,
-                             drops_total, reports, flushes, max_chain);
+                             drops_total, reports, flushes, flush_merged, max_chain);
         endfunction
 
     endclass

@@ -54,6 +54,7 @@ module zaffre_rda_tb;
 
     string       test_name = "workload";
     int          seed = 1;
+    int          rounds = 1;
     int          watchdog_cycles = 0;
     bit          failed = 0;
 
@@ -116,12 +117,23 @@ module zaffre_rda_tb;
     bit          pair_presented = 0;
     bit          lanes_enabled = 0;
 
+    // Scripted edges, one step a cycle on both lanes
+    bit          script_valid [2][$];
+    logic [95:0] script_data [2][$];
+    bit          script_must [2][$];
+    bit          script_pending = 0;
+    bit          script_running = 0;
+    bit          script_expect [2] = '{0, 0};
+    bit          script_logging = 0;
+
     // Edge counters
     longint      core_cycle = 0;
     longint      rpt_cycle = 0;
     longint      accepted [2] = '{0, 0};
     longint      accepted_detections = 0;
-    longint      last_flush_edge = -1000;
+    longint      flush_edge = -1000;
+    bit          flush_closing = 0;
+    longint      reopen_edges [$];
     longint      reset_release_edge = -1000;
     longint      first_ready_edge = -1;
     longint      first_handshake_edge = -1;
@@ -130,6 +142,12 @@ module zaffre_rda_tb;
     bit          core_reset_low_before = 0;
     bit          watch_first_ready = 0;
     int          pair_edges = 0;
+
+    // Ready falls seen at the pins, by lane
+    bit          ready_before [2] = '{0, 0};
+    bit          took_before [2] = '{0, 0};
+    longint      fell_with_record [2] = '{0, 0};
+    longint      fell_idle [2] = '{0, 0};
 
     // Report side state
     int          tready_percent = 100;
@@ -144,6 +162,7 @@ module zaffre_rda_tb;
     longint      rpt_release_edge = -1;
     longint      first_transfer_edge = -1;
     longint      received_words = 0;
+    bit          stream_cut = 0;
 
     initial begin
         model = new();
@@ -153,6 +172,12 @@ module zaffre_rda_tb;
     // Present records on the falling edge, from each lane's queue
     always @(negedge core_clk) begin
         if (lanes_enabled) begin
+            if (script_pending && !script_running && !pair_pending && !lane0_held && !lane1_held &&
+                lane0_queue.size() == 0 && lane1_queue.size() == 0 && det0_ready === 1'b1 &&
+                det1_ready === 1'b1)
+                script_running = 1;
+            if (script_running)
+                present_step();
             if (pair_pending && !lane0_held && !lane1_held && lane0_queue.size() == 0 &&
                 lane1_queue.size() == 0 && det0_ready === 1'b1 && det1_ready === 1'b1) begin
                 lane0_queue.push_back(pair_record0);
@@ -191,6 +216,45 @@ module zaffre_rda_tb;
         end
     end
 
+    // Present the next scripted step on both lanes
+    task automatic present_step();
+        bit          valid;
+        logic [95:0] data;
+        for (int lane = 0; lane < 2; lane++) begin
+            valid = script_valid[lane].pop_front();
+            data = script_data[lane].pop_front();
+            script_expect[lane] = script_must[lane].pop_front();
+            if (valid) begin
+                if ((lane == 0) ? lane0_held : lane1_held)
+                    fail($sformatf("scripted record on lane %0d while another is held", lane));
+                if (lane == 0) begin
+                    lane0_queue.push_back(data);
+                    det0_valid = 1'b1;
+                    det0_data = data;
+                    lane0_held = 1;
+                end else begin
+                    lane1_queue.push_back(data);
+                    det1_valid = 1'b1;
+                    det1_data = data;
+                    lane1_held = 1;
+                end
+            end
+        end
+        if (script_valid[0].size() == 0) begin
+            script_running = 0;
+            script_pending = 0;
+        end
+    endtask
+
+    function automatic string kind_name(logic [95:0] data);
+        case (data[95:94])
+            2'b00: return "detection";
+            2'b01: return $sformatf("config %02h", data[93:88]);
+            2'b10: return "flush";
+            default: return "reserved";
+        endcase
+    endfunction
+
     // Watch the lanes on the rising edge and feed the model
     always @(posedge core_clk) begin
         bit          take0;
@@ -216,9 +280,43 @@ module zaffre_rda_tb;
                 (det0_ready === 1'b1 || det1_ready === 1'b1))
                 fail($sformatf("ready high %0d edges after the core reset, inside the table clear",
                                core_cycle - reset_release_edge));
-            if (core_cycle <= last_flush_edge + 512 && (det0_ready === 1'b1 || det1_ready === 1'b1))
-                fail($sformatf("ready high %0d edges after a flush handshake",
-                               core_cycle - last_flush_edge));
+
+            // Both lanes closed from the second edge after a flush until they reopen together
+            if (flush_closing && core_cycle >= flush_edge + 2 &&
+                (det0_ready === 1'b1 || det1_ready === 1'b1)) begin
+                if (core_cycle < flush_edge + 2 + 512)
+                    fail($sformatf("ready high %0d edges after a flush handshake, lanes %b %b",
+                                   core_cycle - flush_edge, det0_ready, det1_ready));
+                if (det0_ready !== det1_ready)
+                    fail($sformatf("lanes reopened apart %0d edges after a flush handshake, ready %b %b",
+                                   core_cycle - flush_edge, det0_ready, det1_ready));
+                reopen_edges.push_back(core_cycle - flush_edge);
+                flush_closing = 0;
+            end
+        end
+
+        // Count ready falls, with and without a record taken on the falling edge
+        for (int lane = 0; lane < 2; lane++) begin
+            bit ready_now;
+            ready_now = (lane == 0) ? det0_ready === 1'b1 : det1_ready === 1'b1;
+            if (ready_before[lane] && !ready_now && core_rst_n === 1'b1 && !core_reset_low_before &&
+                !(flush_closing && core_cycle == flush_edge + 2)) begin
+                if (took_before[lane])
+                    fell_with_record[lane]++;
+                else
+                    fell_idle[lane]++;
+            end
+            ready_before[lane] = ready_now;
+        end
+        took_before[0] = take0;
+        took_before[1] = take1;
+
+        // Scripted records must be taken on their own edge
+        for (int lane = 0; lane < 2; lane++) begin
+            if (script_expect[lane] && !((lane == 0) ? take0 : take1))
+                fail($sformatf("scripted record on lane %0d not taken, ready %b", lane,
+                               (lane == 0) ? det0_ready : det1_ready));
+            script_expect[lane] = 0;
         end
 
         if (core_rst_n !== 1'b1) begin
@@ -230,6 +328,7 @@ module zaffre_rda_tb;
             end
             core_reset_low_before = 1;
             core_in_reset = 1;
+            flush_closing = 0;
             if (take0) begin
                 void'(lane0_queue.pop_front());
                 lane0_held = 0;
@@ -280,12 +379,18 @@ module zaffre_rda_tb;
                 if (data1[95:94] == 2'b10)
                     flush_taken = 1;
             end
-            if (take0 || take1) begin
-                model.accept_edge(take0, data0, take1, data1);
-                board.collect(model);
+            if (script_logging && (take0 || take1))
+                $display("[%0t] %s: edge %0d, lane 0 %s, lane 1 %s, %s", $time, test_name, core_cycle,
+                         take0 ? kind_name(data0) : "idle", take1 ? kind_name(data1) : "idle",
+                         model.side_of_edge(flush_taken));
+            model.accept_edge(take0, data0, take1, data1);
+            board.collect(model);
+
+            // A flush on the edge after a flush is the same flush
+            if (flush_taken && !(flush_closing && core_cycle == flush_edge + 1)) begin
+                flush_edge = core_cycle;
+                flush_closing = 1;
             end
-            if (flush_taken)
-                last_flush_edge = core_cycle;
         end
     end
 
@@ -429,10 +534,11 @@ module zaffre_rda_tb;
         wait_lanes_empty();
     endtask
 
+    // Wait for open lanes, past the end of any flush that is closing them
     task automatic wait_ready(int limit = 3000);
         int waited;
         waited = 0;
-        while (det0_ready !== 1'b1 || det1_ready !== 1'b1) begin
+        while (model.flush_open || flush_closing || det0_ready !== 1'b1 || det1_ready !== 1'b1) begin
             @(posedge core_clk);
             waited++;
             if (waited > limit)
@@ -444,7 +550,7 @@ module zaffre_rda_tb;
     task automatic wait_reports(int limit = 30000);
         int waited;
         waited = 0;
-        while (board.outstanding() != 0) begin
+        while (model.flush_open || board.outstanding() != 0) begin
             @(posedge core_clk);
             waited++;
             if (waited > limit)
@@ -465,6 +571,7 @@ module zaffre_rda_tb;
     task automatic pulse_core_reset(int cycles);
         longint start_edge;
         start_edge = core_cycle;
+        stream_cut = 1;
         @(negedge core_clk);
         core_rst_n = 1'b0;
         repeat (cycles) @(negedge core_clk);
@@ -475,6 +582,7 @@ module zaffre_rda_tb;
     // Raise rpt_tready on the first edge after the reset when asked
     task automatic pulse_report_reset(int cycles, bit all_lost, bit open_after = 0);
         rpt_reset_all_lost = all_lost;
+        stream_cut = 1;
         @(negedge rpt_clk);
         rpt_rst_n = 1'b0;
         repeat (cycles - 1) @(negedge rpt_clk);
@@ -492,9 +600,17 @@ module zaffre_rda_tb;
     endtask
 
     // Both resets, then wait for the table clear
+    // A later round applies the resets between edges, so that the design
+    // samples them on a known edge.
     task automatic start_design();
-        core_rst_n = 1'b0;
-        rpt_rst_n = 1'b0;
+        if (core_rst_n !== 1'b0) begin
+            @(negedge core_clk);
+            core_rst_n = 1'b0;
+        end
+        if (rpt_rst_n !== 1'b0) begin
+            @(negedge rpt_clk);
+            rpt_rst_n = 1'b0;
+        end
         core_cycles(8);
         @(negedge rpt_clk);
         rpt_rst_n = 1'b1;
@@ -520,9 +636,35 @@ module zaffre_rda_tb;
             fail($sformatf("%0d words still owed", board.outstanding()));
         if (model.drop_order_open)
             fail("the run let banks compete for the last pool entries, so its drops depend on timing");
+        if (!stream_cut && board.received_summaries != board.expected_summaries)
+            fail($sformatf("%0d summaries for %0d flushes", board.received_summaries,
+                           board.expected_summaries));
         $display("[%0t] %s: model %s", $time, test_name, model.statistics());
         $display("[%0t] %s: stream %0d reports and %0d summaries checked, %0d core cycles",
                  $time, test_name, board.received_reports, board.received_summaries, core_cycle);
+        report_lanes();
+    endtask
+
+    // Ready falls and flush closures seen at the pins
+    function automatic void report_lanes();
+        longint shortest;
+        longint longest;
+        shortest = 0;
+        longest = 0;
+        foreach (reopen_edges[i]) begin
+            if (i == 0 || reopen_edges[i] < shortest)
+                shortest = reopen_edges[i];
+            if (reopen_edges[i] > longest)
+                longest = reopen_edges[i];
+        end
+        $display("[%0t] %s: ready fell with a record on its edge %0d and %0d times, with none %0d and %0d times",
+                 $time, test_name, fell_with_record[0], fell_with_record[1], fell_idle[0], fell_idle[1]);
+        $display("[%0t] %s: %0d flushes reopened the lanes %0d to %0d edges after the handshake, %0d records on the edge after",
+                 $time, test_name, reopen_edges.size(), shortest, longest, model.flush_edges_late);
+    endfunction
+
+    task automatic pass_test();
+        finish_test();
         $display("BENCH PASS");
         $finish;
     endtask
@@ -728,7 +870,7 @@ module zaffre_rda_tb;
         if (rate < 2.0)
             fail($sformatf("two-lane rate %0.3f below 2.0", rate));
         wait_lanes_empty();
-        finish_test();
+        pass_test();
     endtask
 
     // Both lanes on one bucket and one defect
@@ -787,7 +929,7 @@ module zaffre_rda_tb;
             send(0, defect_at(found_x[1], found_y[1]).record(2, 36));
             wait_lanes_empty();
         end
-        finish_test();
+        pass_test();
     endtask
 
     // Chains, head insertion, allocations in flight and a hot pool entry
@@ -1051,7 +1193,7 @@ module zaffre_rda_tb;
         settle();
         $display("[%0t] chain: filling the %0d free pool entries", $time, POOL_ENTRIES - model.pool_used);
         fill_pool(20, 80000);
-        finish_test();
+        pass_test();
     endtask
 
     // More chained defects in one bank than the pool holds
@@ -1124,6 +1266,44 @@ module zaffre_rda_tb;
             send_pair(other_new.record(1, 9), chained[1].record(5, 9));
             wait_lanes_empty();
         end
+
+        // Dropped records from a sender with random gaps while the readies fall and rise. The
+        // summary counts every drop, so a record lost or taken twice at a falling ready shows.
+        begin
+            rda_defect holder;
+            rda_defect spill;
+            longint    with_record [2];
+            longint    without [2];
+            int        count;
+            settle();
+            find_colliding(0, 302, 16'd0, 2, 76000);
+            holder = defect_at(found_x[0], found_y[0]);
+            spill = defect_at(found_x[1], found_y[1]);
+            send(0, holder.record(0, 9));
+            settle();
+            with_record = fell_with_record;
+            without = fell_idle;
+            count = model.dropped;
+            for (int i = 0; i < 3000; i++) begin
+                if (i % 100 == 0)
+                    lane_gap_percent = pick(80);
+                send(pick(2), spill.record(i % 16, 9));
+                if (i % 20 == 19) begin
+                    while (lane0_queue.size() + lane1_queue.size() > 24)
+                        @(posedge core_clk);
+                end
+            end
+            wait_lanes_empty();
+            lane_gap_percent = 0;
+            $display("[%0t] pool_full: %0d drops under random gaps, ready fell with a record %0d and %0d times, with none %0d and %0d times",
+                     $time, model.dropped - count, fell_with_record[0] - with_record[0],
+                     fell_with_record[1] - with_record[1], fell_idle[0] - without[0],
+                     fell_idle[1] - without[1]);
+            if (model.dropped - count != 3000)
+                fail("the gap run did not drop all its records in the model");
+            if (fell_with_record[0] == with_record[0] || fell_with_record[1] == with_record[1])
+                fail("no ready fell on an edge that took a record");
+        end
         flush(0);
         wait_lanes_empty();
         wait_ready();
@@ -1176,7 +1356,7 @@ module zaffre_rda_tb;
             wait_lanes_empty(400000);
             $display("[%0t] pool_full: %0d drops took %0d cycles", $time, count, core_cycle - start_edge);
         end
-        finish_test();
+        pass_test();
     endtask
 
     // Configuration that waits for a flush, and flushes amid traffic
@@ -1360,7 +1540,7 @@ module zaffre_rda_tb;
             end
             wait_lanes_empty();
         end
-        finish_test();
+        pass_test();
     endtask
 
     // Bursts across the die-count and peak thresholds
@@ -1461,7 +1641,7 @@ module zaffre_rda_tb;
         send(1, lone.record(3, 0));
         send(0, lone.record(9, 0));
         wait_lanes_empty();
-        finish_test();
+        pass_test();
     endtask
 
     // Overlapping boxes at the largest extents under every tolerance
@@ -1514,7 +1694,7 @@ module zaffre_rda_tb;
             send(1, detection_record(7, 20'hfffe1, 20'hfff01, 128, 128, 80));
             wait_lanes_empty();
         end
-        finish_test();
+        pass_test();
     endtask
 
     // Core reset alone under report back-pressure
@@ -1623,7 +1803,7 @@ module zaffre_rda_tb;
                 send(i % 2, defect_at(found_x[i], found_y[i]).record(die, 50 + die));
         end
         wait_lanes_empty();
-        finish_test();
+        pass_test();
     endtask
 
     // Report reset alone under back-pressure
@@ -1717,7 +1897,7 @@ module zaffre_rda_tb;
                 send(i % 2, defects[i].record(die, 40 + die));
         end
         wait_lanes_empty();
-        finish_test();
+        pass_test();
     endtask
 
     // Long back-pressure until the lanes stall
@@ -1794,11 +1974,212 @@ module zaffre_rda_tb;
         $display("[%0t] backpressure: pool reports held, %0d reports owed", $time, board.outstanding());
         tready_low = 0;
         wait_lanes_empty();
-        finish_test();
+        pass_test();
     endtask
 
-    // Mixed random traffic
+    // Append one scripted edge, with the records given by lane
+    function automatic void add_step(bit valid0, logic [95:0] data0, bit valid1, logic [95:0] data1,
+                                     bit must);
+        script_valid[0].push_back(valid0);
+        script_data[0].push_back(data0);
+        script_must[0].push_back(must && valid0);
+        script_valid[1].push_back(valid1);
+        script_data[1].push_back(data1);
+        script_must[1].push_back(must && valid1);
+    endfunction
+
+    // Run the scripted edges once both lanes are open and empty
+    task automatic run_script();
+        int waited;
+        script_pending = 1;
+        waited = 0;
+        while (script_pending) begin
+            @(posedge core_clk);
+            waited++;
+            if (waited > 5000)
+                fail("scripted edges never started");
+        end
+    endtask
+
+    function automatic string slot_name(int kind);
+        case (kind)
+            0: return "confirming detection";
+            1: return "dropped detection";
+            default: return "origin write";
+        endcase
+    endfunction
+
+    // One flush with a record on each lane on the edges around it. Slots 0 and 1 are the edge
+    // before the flush on the other lane and on the flush's lane, slot 2 the flush's edge on the
+    // other lane, slots 3 and 4 the edge after, and slots 5 and 6 the edge after that, on which
+    // the lanes are closed. A second flush takes slot 3, slot 4 or both.
+    task automatic flush_edges_case(int index, int round, int flush_lane, int second);
+        rda_defect   confirmers [7];
+        rda_defect   probes [7];
+        rda_defect   holder;
+        rda_defect   spills [7];
+        int          kinds [7];
+        logic [95:0] records [7];
+        bit          flushes [7];
+        int          lane_of [7];
+        int          expected_drops;
+        int          drops_before;
+        int          late_before;
+        int          merged_before;
+        int          summaries_before;
+        logic [95:0] step_record [2];
+
+        // Choose what each slot carries
+        for (int slot = 0; slot < 7; slot++) begin
+            kinds[slot] = (slot + round) % 3;
+            flushes[slot] = 0;
+        end
+        flushes[3] = second == 1 || second == 3;
+        flushes[4] = second == 2 || second == 3;
+        for (int slot = 0; slot < 7; slot++)
+            lane_of[slot] = (slot == 1 || slot == 4 || slot == 6) ? flush_lane : 1 - flush_lane;
+        $display("[%0t] flush_edges: case %0d, flush on lane %0d, %s", $time, index, flush_lane,
+                 second == 0 ? "no second flush" :
+                 (second == 3 ? "a second flush on both lanes on the edge after" :
+                  $sformatf("a second flush on lane %0d on the edge after", second == 1 ? 1 - flush_lane : flush_lane)));
+
+        // Cells of this case: confirmers in bank 1, origin probes in bank 2, drops in bank 0
+        clear_used();
+        find_spread(1, 16'd0, 7, 600 + index);
+        for (int slot = 0; slot < 7; slot++)
+            confirmers[slot] = defect_at(found_x[slot], found_y[slot]);
+        find_spread(2, 16'd0, 7, 600 + index);
+        for (int slot = 0; slot < 7; slot++)
+            probes[slot] = defect_at(found_x[slot], found_y[slot]);
+        find_colliding(0, 400 + index, 16'd0, 8, 100000 + index * 64);
+        holder = defect_at(found_x[0], found_y[0]);
+        for (int slot = 0; slot < 7; slot++)
+            spills[slot] = defect_at(found_x[slot + 1], found_y[slot + 1]);
+
+        // Seed the confirmers on two dies, then fill the pool
+        send(0, holder.record(0, 9));
+        for (int slot = 0; slot < 7; slot++) begin
+            if (kinds[slot] == 0) begin
+                send(slot % 2, confirmers[slot].record(0, 20 + slot));
+                send(slot % 2, confirmers[slot].record(1, 20 + slot));
+            end
+        end
+        wait_lanes_empty();
+        fill_pool(20, 20000);
+        settle();
+        if (model.pool_used != POOL_ENTRIES)
+            fail("the pool is not full before the flush");
+
+        // Build the slot records
+        expected_drops = 0;
+        for (int slot = 0; slot < 7; slot++) begin
+            if (flushes[slot])
+                records[slot] = flush_record();
+            else if (kinds[slot] == 0)
+                records[slot] = confirmers[slot].record(2, 30 + slot);
+            else if (kinds[slot] == 1)
+                records[slot] = spills[slot].record(slot, 9);
+            else
+                records[slot] = config_record(8 + slot, {20'(2048 * (slot + 1)), 20'(4096 * (index + 1))});
+            if (slot < 5 && !flushes[slot] && kinds[slot] == 1)
+                expected_drops++;
+        end
+
+        // Script the four edges around the flush
+        step_record[lane_of[0]] = records[0];
+        step_record[lane_of[1]] = records[1];
+        add_step(1, step_record[0], 1, step_record[1], 1);
+        step_record[flush_lane] = flush_record();
+        step_record[lane_of[2]] = records[2];
+        add_step(1, step_record[0], 1, step_record[1], 1);
+        step_record[lane_of[3]] = records[3];
+        step_record[lane_of[4]] = records[4];
+        add_step(1, step_record[0], 1, step_record[1], 1);
+        step_record[lane_of[5]] = records[5];
+        step_record[lane_of[6]] = records[6];
+        add_step(1, step_record[0], 1, step_record[1], 0);
+        drops_before = model.drops_total;
+        late_before = model.flush_edges_late;
+        merged_before = model.flush_merged;
+        summaries_before = board.expected_summaries;
+        for (int slot = 0; slot < 7; slot++)
+            $display("[%0t] flush_edges: slot %0d on lane %0d, %s", $time, slot, lane_of[slot],
+                     flushes[slot] ? "flush" : slot_name(kinds[slot]));
+        script_logging = 1;
+        run_script();
+
+        // The last two records wait for the lanes to reopen
+        wait_lanes_empty();
+        wait_ready();
+        script_logging = 0;
+        if (model.flush_edges_late != late_before + 1)
+            fail("the model did not put the records of the edge after the flush before it");
+        if (model.flush_merged != merged_before + (second != 0 ? 1 : 0))
+            fail("the model did not take the second flush as part of the first");
+        if (board.expected_summaries != summaries_before + 1)
+            fail($sformatf("the model wrote %0d summaries for the flush", board.expected_summaries - summaries_before));
+        if (model.drops_total - drops_before != expected_drops)
+            fail($sformatf("%0d records dropped before the flush, %0d expected",
+                           model.drops_total - drops_before, expected_drops));
+
+        // Confirmers on three more dies, and a probe for each origin the slots may write
+        for (int slot = 0; slot < 7; slot++) begin
+            if (kinds[slot] == 0 && !flushes[slot]) begin
+                for (int die = 3; die < 6; die++)
+                    send(slot % 2, confirmers[slot].record(die, 40 + die));
+            end
+        end
+        for (int slot = 0; slot < 7; slot++) begin
+            send(slot % 2, probes[slot].record(0, 50));
+            send(slot % 2, probes[slot].record(1, 51));
+            send(slot % 2, probes[slot].record(8 + slot, 52, 0, model.live_origin[8 + slot]));
+        end
+        wait_lanes_empty();
+        wait_reports();
+        core_cycles(100);
+        if (board.received_summaries != board.expected_summaries)
+            fail($sformatf("%0d summaries for %0d flushes", board.received_summaries, board.expected_summaries));
+        $display("[%0t] flush_edges: case %0d, %0d drops in its summary, %0d reports and %0d summaries so far",
+                 $time, index, expected_drops, board.received_reports, board.received_summaries);
+    endtask
+
+    // Records on the edges around a flush, and a second flush on the edge after, on both lanes
+    task automatic test_flush_edges();
+        int index;
+        start_design();
+        index = 0;
+        for (int round = 0; round < 3; round++) begin
+            for (int flush_lane = 0; flush_lane < 2; flush_lane++) begin
+                for (int second = 0; second < 4; second++) begin
+                    flush_edges_case(index, round, flush_lane, second);
+                    index++;
+                end
+            end
+        end
+        pass_test();
+    endtask
+
+    // Seed both generators from a run's seed
+    function automatic void seed_random(int value);
+        random_state = 32'h9e37_79b9 ^ (32'(value) * 32'h0101_0101);
+        if (random_state == 0)
+            random_state = 32'h1;
+        ready_state = random_state ^ 32'h5bd1_e995;
+    endfunction
+
+    // Mixed random traffic, one round for each seed from +seed on
     task automatic test_random();
+        for (int round = 0; round < rounds; round++) begin
+            seed_random(seed + round);
+            $display("[%0t] random: round %0d of %0d, seed %0d", $time, round + 1, rounds, seed + round);
+            random_round();
+            finish_test();
+        end
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+    task automatic random_round();
         rda_defect  defects [$];
         int         records;
         start_design();
@@ -1852,7 +2233,6 @@ module zaffre_rda_tb;
         end
         wait_lanes_empty(60000);
         lane_gap_percent = 0;
-        finish_test();
     endtask
 
     // Run the test named by +test
@@ -1863,11 +2243,13 @@ module zaffre_rda_tb;
         seed = 1;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
-        random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
-        if (random_state == 0)
-            random_state = 32'h1;
-        ready_state = random_state ^ 32'h5bd1_e995;
+        seed_random(seed);
         watchdog_cycles = (test_name == "pool_full") ? 500000 : 60000;
+        if (test_name == "flush_edges")
+            watchdog_cycles = 200000;
+        void'($value$plusargs("rounds=%d", rounds));
+        if (test_name == "random")
+            watchdog_cycles = 60000 * rounds;
         void'($value$plusargs("watchdog=%d", watchdog_cycles));
         wait (core_cycle > 0);
         $display("[%0t] %s: core clock %0.3f ns, report clock %0.1f ns, seed %0d", $time, test_name,
@@ -1884,6 +2266,7 @@ module zaffre_rda_tb;
             "rpt_reset":    test_rpt_reset();
             "backpressure": test_backpressure();
             "random":       test_random();
+            "flush_edges":  test_flush_edges();
             default:        fail({"unknown test ", test_name});
         endcase
     end
