@@ -2,7 +2,7 @@
 
 BENCH_RUNS ?= test=workload test=hot_bucket test=chain test=pool_full test=config_flush \
               test=threshold test=boxes test=core_reset test=rpt_reset test=backpressure \
-              test=random,seed=1 test=random,seed=2
+              test=random,seed=1,rounds=2 test=flush_edges
 BENCH_PERIOD_NS ?= 8.7
 POPPY_BENCH_DIR ?= build/bench/poppy
 
