@@ -95,11 +95,16 @@ table that the flush cleared. Once raised, ``rpt_tvalid`` stays high with
 stable data until the handshake, except in the stream's own reset.
 
 ``rpt_tvalid``, ``rpt_tdata`` and ``rpt_tlast`` come straight from registers.
-``rpt_tready`` is not registered: it reaches the load enables of the output
-register and the skid buffer, and through the read issue the read pointer,
-its Gray copy and port B's enable of both report FIFO macros. Its input delay
-of 4.5 ns leaves 5.2 ns of the 10 ns period for that logic after
-uncertainty.
+``rpt_tready`` is not registered. It reaches 151 register inputs and four
+macro pins: the 64-bit output and skid registers and the output's last flag
+through their load enables, the output, skid, read-pending and read-data
+flags, and through the read issue the 9-bit read pointer, its Gray copy and
+port B's ``MEN`` and ``REN`` of both report FIFO macros. The macro enables are two gates from the pin, and the
+longest path, through the pointer's increment into its Gray copy, passes 13
+gates and four inverters. Its input delay of 4.5 ns leaves 5.2 ns of the
+10 ns period for that logic after uncertainty. That path took 2.3 ns and
+kept 2.4 ns of slack at the slow corner in the layout of run
+``repair_extraction``.
 
 Configuration registers
 -----------------------
