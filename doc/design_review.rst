@@ -43,9 +43,9 @@ each run is in the run table (*Zaffre-RDA runs*).
                     with entries in the table lets  shadow registers, copied to
                     two defects share one entry.    the live ones when a clear
                                                     ends.
-   DR-7   high      A flush clears a bucket under   A flush closes both lanes,      ``config_flush``, ``random``;
-                    a record in flight, whose       drains the block, then clears,  the bank pipeline model
-                    write-back restores old die     writes the summary and
+   DR-7   high      A flush clears a bucket under   A flush closes both lanes,      ``config_flush``, ``random``,
+                    a record in flight, whose       drains the block, then clears,  ``flush_edges``; the bank
+                    write-back restores old die     writes the summary and          pipeline model
                     bits.                           reopens.
    DR-8   medium    A registered reset closes each  The next state of the ready     ``core_reset``, ``rpt_reset``
                     port one cycle late, so a       and valid port registers is
@@ -56,8 +56,8 @@ each run is in the run table (*Zaffre-RDA runs*).
                     bank's logic.                   logic stays in the channel      first synthesis; first
                                                     (about 140 um), the queue and   placement run
                                                     confirmation at its mouths.
-   DR-11  medium    The size check let three times The locked limits set           size check of every sign-off
-                    the planned size pass.          ``size_ratio = 1.0``.           run
+   DR-11  medium    The size check let three        The locked limits set           size check of every sign-off
+                    times the planned size pass.    ``size_ratio = 1.0``.           run
    DR-12  medium    No check enforces the 12-cycle  The project's latency check     ``make latency``, and
                     write latency.                  times each uncontended record   ``make latency-fault`` on a
                                                     from its pin handshake to the   design with added stages
@@ -65,8 +65,8 @@ each run is in the run table (*Zaffre-RDA runs*).
    DR-13  low       The power estimate did not      The estimate is restated from   sign-off power and IR checks
                     match its own activity.         the Liberty energies at the     on the workload
                                                     workload's access rate.
-   DR-14  high      A flush on lane 0 beside a      The drain waits for every       ``config_flush``
-                    detection on lane 1 starts the  accepted record, counting
+   DR-14  high      A flush on lane 0 beside a      The drain waits for every       ``config_flush``,
+                    detection on lane 1 starts the  accepted record, counting       ``flush_edges``
                     clear while the detection is    ingress, transport registers,
                     still in ingress, and a chain   pool walks, link updates and
                     walk taken from the pool queue  acknowledgements and the
