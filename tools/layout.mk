@@ -10,7 +10,7 @@ LAYPNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report congestion
+.PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report congestion spare-tracks
 
 # Run one stage of flow/ with its log in the layout folder
 define layout_stage
@@ -18,7 +18,7 @@ define layout_stage
 	@echo "layout: $(1), log in $(LAYOUT_DIR)/logs/$(1).log"
 	@$(LAYOUT_ENV) $(LAYPNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || \
 	    { tail -n 20 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed"; exit 1; }
-	@grep -h "^$(1):\|^worst slack\|^tns\|^Design area" $(LAYOUT_DIR)/logs/$(1).log || true
+	@grep -h "^$(1):\|^spares:\|^worst slack\|^tns\|^Design area" $(LAYOUT_DIR)/logs/$(1).log || true
 endef
 
 # Floorplan, macros, pins, scan flops and power grid
@@ -40,7 +40,7 @@ $(LAYOUT_DIR)/power.odb: $(LAYOUT_DIR)/scan_swap.odb flow/power.tcl
 floorplan: $(LAYOUT_DIR)/power.odb
 
 # Global placement and scan stitching
-$(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/power.odb $(LAYOUT_SDC) flow/place_global.tcl
+$(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/power.odb $(LAYOUT_SDC) flow/place_global.tcl flow/spares.tcl
 	$(call layout_stage,place_global)
 
 $(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/place_global.odb flow/scan_stitch.tcl
@@ -58,7 +58,7 @@ $(LAYOUT_DIR)/place_detail.odb $(LAYOUT_DIR)/zaffre_rda_placed.v: $(LAYOUT_DIR)/
 place: $(LAYOUT_DIR)/place_detail.odb
 
 # Floorplan and scan targets of the placed design
-check-floorplan: $(LAYOUT_DIR)/place_detail.odb flow/check_floorplan.py
+check-floorplan: $(LAYOUT_DIR)/place_detail.odb $(LAYOUT_DIR)/place_global.odb flow/check_floorplan.py flow/spares.tcl
 	python3 flow/check_floorplan.py --banks $(BANK_COUNT) --start $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place_detail.def
 
 # Picture of the placed design, drawn by OpenROAD, since the router draws none
@@ -100,7 +100,7 @@ gds: $(LAYOUT_DIR)/final.gds
 # the router's gcell figures.
 CONGESTION_PICTURE ?= $(LAYOUT_DIR)/reports/congestion.png
 CONGESTION_AREAS ?= east_spine:740,1300,900,1600 east_margin:1575,1300,1591,1600
-congestion: $(LAYOUT_DIR)/final.odb flow/congestion.tcl flow/congestion_picture.py flow/free_tracks.tcl
+congestion: $(LAYOUT_DIR)/final.odb flow/congestion.tcl flow/congestion_picture.py flow/free_tracks.tcl flow/tracks.tcl
 	$(call layout_stage,congestion)
 	@$(PYTHON_EXE) flow/congestion_picture.py --grid $(LAYOUT_DIR)/reports/congestion_grid.txt --png $(CONGESTION_PICTURE) \
 	    $(addprefix --area ,$(CONGESTION_AREAS)) > $(LAYOUT_DIR)/logs/congestion_picture.log 2>&1 || \
@@ -108,3 +108,8 @@ congestion: $(LAYOUT_DIR)/final.odb flow/congestion.tcl flow/congestion_picture.
 	@grep "^congestion_picture:" $(LAYOUT_DIR)/logs/congestion_picture.log
 	$(call layout_stage,free_tracks)
 	@cat $(LAYOUT_DIR)/reports/free_tracks.txt
+
+# Free routing tracks around each spare group of the routed layout
+spare-tracks: $(LAYOUT_DIR)/final.odb flow/spare_tracks.tcl flow/tracks.tcl
+	$(call layout_stage,spare_tracks)
+	@cat $(LAYOUT_DIR)/reports/spare_tracks.txt
