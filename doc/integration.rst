@@ -262,6 +262,166 @@ tracks across that gap are free, and 1 or 2 of the 21 Metal2 tracks and no
 Metal4 track across the strip (run ``route_congestion``). A metal-only change
 that crosses this band north to south can therefore add about 30 wires,
 mostly on Metal2 with jogs on Metal3. That is enough for a few control or
-status signals, but not for a report word or a record. The layout holds no
-spare cells, so such a change can only reconnect the cells that are placed,
-and you need a new placement for anything wider.
+status signals, but not for a report word or a record. Such a change can
+use the spare cells below, and you need a new placement for anything wider.
+
+Spare cells
+-----------
+
+The layout holds 19 groups of spare cells for a later change in metal alone.
+Every group contains the same 21 logic cells and the 6 tie cells that hold
+their inputs, so the set is 513 cells, 1.14% of the 44,915 standard cells of
+the routed layout (fill aside). The 399 logic cells alone are 0.89% (run
+``spare_cells``).
+
+.. table:: Cells of every spare group
+
+   ====================================================  =======  ===============================================
+   cell                                                  count    inputs
+   ====================================================  =======  ===============================================
+   ``sg13g2_dfrbp_1`` (Q and QN)                         2        ``D`` low, ``RESET_B`` high, ``CLK`` on the tree
+   ``sg13g2_dfrbpq_1`` (Q only)                          2        ``D`` low, ``RESET_B`` high, ``CLK`` on the tree
+   ``sg13g2_nand2_1``, ``sg13g2_nor2_1``                 3 each   low
+   ``sg13g2_a21o_1``, ``sg13g2_a22oi_1``                 1 each   low
+   ``sg13g2_mux2_1``                                     2        low
+   ``sg13g2_inv_1``                                      2        low
+   ``sg13g2_inv_2``, ``sg13g2_inv_4``                    1 each   low
+   ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_buf_4``  1 each   low
+   ``sg13g2_tielo``                                      5        drives the 36 inputs held low, at most 8 each
+   ``sg13g2_tiehi``                                      1        drives the 4 ``RESET_B`` pins
+   ====================================================  =======  ===============================================
+
+Every output is open. An instance is named ``spare_GROUP_KIND_N``, for
+example ``spare_chan1a_nand2_2`` or ``spare_band4_tielow_0``, and a tie net
+``spare_GROUP_low_N`` or ``spare_GROUP_high_N``. The kit has no flop without
+reset, so a spare flop that stands in for one keeps ``RESET_B`` on its
+tie-high.
+
+Placement
+~~~~~~~~~
+
+The groups are placed and fixed before global placement, so that the logic
+is placed around them. ``flow/spares.tcl`` lists them at its top, each with
+its band and its centre as a share of the band's width and height. The bands
+are found from the macro places, clear of the macro halos, and the cells of a
+group fill rows of about 30 um. A band gets one group for about 2,100 of the
+cells that it held when the same netlist was placed without spares, and at
+least one, so that its spare logic comes to about 1% of its cells. The counts
+below are taken by cell centre in that placement, and the 37,691 cells of the
+bands are 90% of its 41,968.
+
+.. table:: Spare logic by band
+
+   =========================  ==================================  ======  ======  ===========
+   band                       rows                                cells   groups  spare logic
+   =========================  ==================================  ======  ======  ===========
+   mid-height band            across the bank column, between     13,184  6       0.96%
+                              its south and north banks
+   bank 0 channel             between bank 0's macro pair         2,144   1       0.98%
+   bank 1 channel             between bank 1's macro pair         4,122   2       1.02%
+   bank 2 channel             between bank 2's macro pair         2,485   1       0.85%
+   west spine                 west of the bank column, beside     604     1       3.5%
+                              the mid-height band
+   east spine by the pool     east of the bank column, over the   2,623   1       0.80%
+                              pool pair's height
+   east spine by the FIFO     east of the bank column, over the   1,279   1       1.6%
+                              FIFO pair's height
+   pool channel               between the pool's macro pair       4,183   2       1.0%
+   north of the pool          the east column north of the pool,  5,296   3       1.2%
+                              round the free-list macro
+   FIFO channel               between the FIFO's macro pair       1,771   1       1.2%
+   =========================  ==================================  ======  ======  ===========
+
+The pool channel and the rows north of the pool are not spines, but they
+hold most of the pool's logic and its request queues, so they have groups of
+their own.
+
+The free tracks are counted by ``flow/spare_tracks.tcl`` on the routed layout
+of run ``spare_cells``, in a window 20 um beyond each group's cells (about
+70 x 55 um, 145 vertical and 131 horizontal tracks, 118 vertical in
+``west``). A track is free where no wire, via, supply shape or pin takes it
+anywhere in the window, so the figures count tracks that pass the group
+clear from edge to edge.
+
+.. table:: Spare groups and the free tracks around them
+
+   ==========  ======================  ==================  ==========  =====================
+   group       band                    centre x, y (um)    flop clock  free tracks, Metal2,
+                                                                       3, 4 and 5
+   ==========  ======================  ==================  ==========  =====================
+   band0       mid-height band         180.96, 797.58      core_clk    3, 9, 21, 57
+   band1       mid-height band         407.04, 797.58      core_clk    12, 36, 76, 70
+   band2       mid-height band         633.12, 797.58      core_clk    0, 10, 38, 70
+   band3       mid-height band         180.96, 1,115.10    core_clk    0, 12, 29, 55
+   band4       mid-height band         407.04, 1,115.10    core_clk    0, 12, 54, 76
+   band5       mid-height band         633.12, 1,115.10    core_clk    4, 27, 55, 79
+   chan0       bank 0 channel          407.04, 321.30      core_clk    75, 100, 94, 76
+   chan1a      bank 1 channel          270.24, 1,591.38    core_clk    2, 12, 77, 71
+   chan1b      bank 1 channel          544.32, 1,591.38    core_clk    2, 8, 67, 51
+   chan2       bank 2 channel          407.04, 2,215.08    core_clk    23, 48, 65, 68
+   west        west spine              32.16, 831.60       core_clk    4, 19, 42, 81
+   eastpool    east spine by the pool  822.24, 1,270.08    core_clk    1, 10, 1, 41
+   eastfifo    east spine by the FIFO  813.60, 695.52      core_clk    0, 8, 3, 45
+   pool0       pool channel            1,100.64, 1,270.08  core_clk    0, 7, 54, 43
+   pool1       pool channel            1,374.72, 1,270.08  core_clk    57, 66, 105, 97
+   north0      north of the pool       996.96, 1,988.28    core_clk    5, 12, 68, 85
+   north1      north of the pool       1,229.28, 1,954.26  core_clk    32, 26, 89, 82
+   north2      north of the pool       1,397.76, 1,719.90  core_clk    0, 0, 29, 33
+   fiforead    FIFO channel            1,404.96, 695.52    rpt_clk     0, 4, 55, 23
+   ==========  ======================  ==================  ==========  =====================
+
+Metal2 and Metal3 carry most of the short wires between neighbouring cells,
+so they are seldom free across a whole window. A change leaves a group on
+Metal4 and Metal5 and takes the lower layers only for the last stretch. In the east spine
+(``eastpool`` and ``eastfifo``) at most 3 Metal4 tracks pass the window
+clear, so wires from these groups start east to west on Metal5.
+
+Spare flops and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops hang on the clock trees. Their ``CLK`` pins are joined to
+``core_clk`` before global placement, and to ``rpt_clk`` in ``fiforead``,
+which stands by the read side of the report FIFO. The tree builder takes them
+as sinks and balances them with the registers around them, so a flop that a
+change wires in already has its clock at the tree's latency, and only its
+data and output nets change. A flop with its clock tied would need a new
+clock wire from a nearby leaf, whose load and latency the tree builder never
+saw, and a leaf net may already carry the 8 sinks of the kit's fanout limit.
+The spare flops add 72 sinks to ``core_clk`` (8,103 against 8,031) and 4 to
+``rpt_clk`` (244 against 240), and their clock pins draw clock power.
+
+The logic and tie cells and the tie nets are ``dont_touch``, so that repair
+neither removes nor resizes them. The flops are not, because the tree builder
+must move their clock pins onto its leaf nets. With ``D`` tied low and
+``RESET_B`` tied high, a spare flop has no data path, so no endpoint is left
+unconstrained. The spare flops are not scan flops and are in no chain,
+because the scan swap runs before the spares exist and stitching takes only
+scan flops.
+
+Using a spare
+~~~~~~~~~~~~~
+
+#. Choose the nearest group that has the kinds the change needs. ``make
+   layout-picture PICTURE_SPARES=1`` draws the spare cells in red and names
+   each group.
+#. On the routed database, clear ``dont_touch`` on each spare cell that you
+   use and on its tie nets, move the inputs that you need from the tie net to
+   their design nets, and connect the output to its loads. Leave the unused
+   inputs on their ties.
+#. For a flop, connect ``D`` and ``Q``. For a flop with reset, move
+   ``RESET_B`` to the reset net of the registers beside it, and for one
+   without reset leave it on the tie-high.
+#. Route only the nets that changed, incrementally, and leave every other
+   wire in place.
+
+Only metal and via layers change, because the spares, the ties and the fill
+are placed already. The change's own sign-off configuration holds the base
+layers to the released layout in its ``[frozen]`` table and lists the spare
+cells that it reconnects as exceptions to the netlist comparison.
+
+``make check-floorplan`` holds the placed design to the list in
+``flow/spares.tcl``. It fails when a group or one of its cells is missing,
+when a spare is not fixed at the place that global placement left it in, when
+a spare output drives a net, when a spare input is not on a tie of its own
+group, when a tie drives more than 8 pins or pins outside its group, and when
+a spare flop is not clocked from its group's clock.

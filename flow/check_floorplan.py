@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Floorplan and scan check
+# Floorplan, scan and spare-cell check
 
 import argparse
 import os
@@ -26,6 +26,9 @@ FIFO_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
 CLOCK_GATE = "sg13g2_slgcp_1"
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+TIE_LOW = "sg13g2_tielo"
+TIE_HIGH = "sg13g2_tiehi"
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_([a-z0-9]+)_(\d+)$")
 
 failures = []
 
@@ -373,49 +376,62 @@ def check_pins(design, macros):
     note(f"{len(sides)} pins on their edges and layers")
 
 
-# Trace the scan chains and the scan enable tree
-def check_scan(design, cells):
-    components = design["components"]
-    pin_net = {}
-    for net, members in design["nets"].items():
-        for member in members:
-            pin_net[member] = net
+# Look up drivers and clock roots in a DEF's nets
+class Netlist:
+    def __init__(self, design, cells):
+        self.design = design
+        self.cells = cells
+        self.components = design["components"]
+        self.pin_net = {}
+        for net, members in design["nets"].items():
+            for member in members:
+                self.pin_net[member] = net
+        self.clock_cache = {}
 
-    def is_output(member):
+    def is_output(self, member):
         component, pin = member
         if component == "PIN":
             return False
-        return cells[components[component]["master"]]["pins"].get(pin) == "OUTPUT"
+        return self.cells[self.components[component]["master"]]["pins"].get(pin) == "OUTPUT"
 
-    def driver(net):
-        for member in design["nets"].get(net, []):
-            if member[0] == "PIN" or is_output(member):
+    def driver(self, net):
+        for member in self.design["nets"].get(net, []):
+            if member[0] == "PIN" or self.is_output(member):
                 return member
         return None
 
-    clock_cache = {}
-
-    def clock_of(component, pin="CLK"):
-        net = pin_net.get((component, pin))
+    # Trace a clock pin back to its port through clock gates and buffers
+    def clock_of(self, component, pin="CLK"):
+        net = self.pin_net.get((component, pin))
         if net is None:
             return None
-        if net in clock_cache:
-            return clock_cache[net]
-        source = driver(net)
+        if net in self.clock_cache:
+            return self.clock_cache[net]
+        source = self.driver(net)
         root = None
         if source and source[0] == "PIN":
             root = source[1]
         elif source:
-            master = components[source[0]]["master"]
+            master = self.components[source[0]]["master"]
             if master == CLOCK_GATE:
-                root = clock_of(source[0], "CLK")
+                root = self.clock_of(source[0], "CLK")
             elif PASS_THROUGH.match(master):
-                root = clock_of(source[0], "A")
-        clock_cache[net] = root
+                root = self.clock_of(source[0], "A")
+        self.clock_cache[net] = root
         return root
 
+
+# Trace the scan chains and the scan enable tree
+def check_scan(design, cells, spares):
+    components = design["components"]
+    netlist = Netlist(design, cells)
+    pin_net = netlist.pin_net
+    is_output = netlist.is_output
+    driver = netlist.driver
+    clock_of = netlist.clock_of
+
     flops = [n for n, c in components.items() if c["master"] in SCAN_FLOPS]
-    plain_flops = [n for n, c in components.items() if re.match(r"^sg13g2_df", c["master"])]
+    plain_flops = [n for n, c in components.items() if re.match(r"^sg13g2_df", c["master"]) and n not in spares]
     gates = [n for n, c in components.items() if c["master"] == CLOCK_GATE]
     for name in plain_flops[:5]:
         fail(f"flop {name} was not swapped for a scan flop")
@@ -532,6 +548,120 @@ def check_scan(design, cells):
     note(f"scan_en reaches {len(reached)} test enables through {len(seen)} nets of at most {widest} loads")
 
 
+# Read the spare groups and the cells of each from the spare script
+def read_spares(path):
+    text = open(path).read()
+    blocks = {}
+    for name in ("spare_groups", "spare_kinds"):
+        match = re.search(r"^set %s \{(.*?)^\}" % name, text, re.M | re.S)
+        if not match:
+            fail(f"no list {name} in {path}")
+            return None
+        blocks[name] = match.group(1).split()
+    groups = blocks["spare_groups"]
+    kinds = blocks["spare_kinds"]
+    if len(groups) % 5 or len(kinds) % 3 or not groups or not kinds:
+        fail(f"the spare lists in {path} do not read as groups of five and kinds of three words")
+        return None
+    return {"groups": {groups[i]: {"band": groups[i + 1], "clock": groups[i + 4]} for i in range(0, len(groups), 5)},
+            "kinds": [(kinds[i], kinds[i + 1], int(kinds[i + 2])) for i in range(0, len(kinds), 3)]}
+
+
+# List the cells that a spare group must hold: name, master, clock or None
+def spare_cells(group, plan, cells):
+    expected = []
+    low = high = 0
+    for kind, master, count in plan["kinds"]:
+        for index in range(count):
+            clocked = "CLK" in cells[master]["pins"]
+            expected.append((f"spare_{group}_{kind}_{index}", master, plan["groups"][group]["clock"] if clocked else None))
+            for pin, direction in cells[master]["pins"].items():
+                if direction != "INPUT" or pin == "CLK":
+                    continue
+                if pin == "RESET_B":
+                    high += 1
+                else:
+                    low += 1
+    for level, master, pins in (("low", TIE_LOW, low), ("high", TIE_HIGH, high)):
+        for index in range(-(-pins // MAX_FANOUT)):
+            expected.append((f"spare_{group}_tie{level}_{index}", master, None))
+    return expected
+
+
+# Check that every spare group is there, fixed where it was put, tied, clocked and unconnected
+def check_spares(design, cells, plan, reference):
+    earlier = len(failures)
+    components = design["components"]
+    netlist = Netlist(design, cells)
+    found = {name for name in components if SPARE_NAME.match(name)}
+    expected = {}
+    for group in plan["groups"]:
+        for name, master, clock in spare_cells(group, plan, cells):
+            expected[name] = (group, master, clock)
+    for name in sorted(found - set(expected))[:5]:
+        fail(f"{name} belongs to no spare group of the spare script")
+    missing = {}
+    for name, (group, master, clock) in expected.items():
+        if name not in components:
+            missing.setdefault(group, []).append(name)
+    for group, names in missing.items():
+        if len(names) == sum(1 for entry in expected.values() if entry[0] == group):
+            fail(f"spare group {group} is missing")
+        else:
+            fail(f"spare group {group} lacks {len(names)} cells, such as {names[0]}")
+
+    moved = connected = 0
+    for name, (group, master, clock) in sorted(expected.items()):
+        if name not in components:
+            continue
+        component = components[name]
+        if component["master"] != master:
+            fail(f"{name} is {component['master']}, not {master}")
+        place = reference["components"].get(name) if reference else None
+        if component["status"] != "FIXED":
+            fail(f"{name} is {component['status']}, not fixed")
+        elif place is None:
+            fail(f"{name} is not in the DEF of global placement")
+        elif (place["status"], place["x"], place["y"], place["orient"]) != ("FIXED", component["x"], component["y"], component["orient"]):
+            moved += 1
+            if moved <= 5:
+                fail(f"{name} moved from ({place['x']}, {place['y']}) {place['orient']} to "
+                     f"({component['x']}, {component['y']}) {component['orient']}")
+        for pin, direction in cells[master]["pins"].items():
+            net = netlist.pin_net.get((name, pin))
+            if direction == "OUTPUT":
+                loads = [m for m in design["nets"].get(net, []) if m != (name, pin)]
+                if master in (TIE_LOW, TIE_HIGH):
+                    strangers = [m for m in loads if m[0] == "PIN" or expected.get(m[0], (None,))[0] != group]
+                    if strangers or len(loads) > MAX_FANOUT:
+                        fail(f"tie {name} drives {len(loads)} pins, {len(strangers)} outside group {group}")
+                elif loads:
+                    connected += 1
+                    if connected <= 5:
+                        fail(f"spare output {name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
+            elif direction == "INPUT" and pin == "CLK":
+                root = netlist.clock_of(name)
+                if root != clock:
+                    fail(f"spare flop {name} is clocked from {root or 'no clock port'}, not {clock}")
+            elif direction == "INPUT":
+                source = netlist.driver(net) if net else None
+                tie = TIE_HIGH if pin == "RESET_B" else TIE_LOW
+                if source is None or source[0] == "PIN" or components[source[0]]["master"] != tie \
+                        or expected.get(source[0], (None,))[0] != group:
+                    fail(f"spare input {name}/{pin} is not on a {tie} of group {group}")
+    if moved > 5:
+        fail(f"{moved} spare cells in all moved")
+    if connected > 5:
+        fail(f"{connected} spare outputs in all drive a net")
+    clocks = sorted({entry["clock"] for entry in plan["groups"].values()})
+    present = len(found & set(expected))
+    if len(failures) == earlier:
+        note(f"{len(plan['groups'])} spare groups of {present} cells, fixed in place, outputs open, inputs on ties of "
+             f"their own group, flops on {' and '.join(clocks)}")
+    else:
+        note(f"{present} of {len(expected)} spare cells of {len(plan['groups'])} groups found")
+
+
 # Check the routing layers of the settings, the limits and any wires
 def check_layers(design, settings, limits):
     for key in ("signal_layers", "clock_layers"):
@@ -553,6 +683,8 @@ parser.add_argument("--start", default="build/layout/floorplan.def", help="DEF o
 parser.add_argument("--banks", type=int, help="bank count that the layout must hold, by default the count found in it")
 parser.add_argument("--config", default="flow/config.tcl")
 parser.add_argument("--limits", default="signoff/zaffre_rda.limits.toml")
+parser.add_argument("--spares", default="flow/spares.tcl", help="script that lists the spare groups")
+parser.add_argument("--spares-start", help="DEF in which the spares were fixed, by default place_global.def beside the placed DEF")
 arguments = parser.parse_args()
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -575,7 +707,18 @@ check_keepouts(placed, cells)
 if macros:
     report_channels(placed, cells, macros["channels"])
     check_pins(placed, macros)
-check_scan(placed, cells)
+spare_start = arguments.spares_start or os.path.join(os.path.dirname(arguments.placed), "place_global.def")
+plan = read_spares(arguments.spares)
+spare_names = set()
+if plan:
+    if os.path.exists(spare_start):
+        reference = read_def(spare_start)
+    else:
+        reference = None
+        fail(f"no DEF of global placement at {spare_start}, to hold the spares to their places")
+    check_spares(placed, cells, plan, reference)
+    spare_names = {name for group in plan["groups"] for name, master, clock in spare_cells(group, plan, cells)}
+check_scan(placed, cells, spare_names)
 check_layers(placed, SETTINGS, open(arguments.limits).read())
 
 if failures:

@@ -7,6 +7,9 @@ read_timing
 # Take out the buffers that synthesis chose before the cells had places
 remove_buffers
 
+# Place the spare cells, fixed, so that the logic is placed around them
+source [file join [file dirname [info script]] spares.tcl]
+
 # Place for wire length and routes only
 # Timing-driven placement is left off, because its repairs would run before the scan chains exist.
 global_placement -density $place_density -routability_driven
