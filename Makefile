@@ -99,4 +99,5 @@ release:
 # Hand-off views of both revisions
 views:
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(BUILD)/eco HANDOFF_DIR=$(BUILD)/handoff/eco CORE_PERIOD=8.33
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(BUILD)/eco HANDOFF_DIR=$(BUILD)/handoff/eco CORE_PERIOD=8.33 \
+	    HANDOFF_SIGNOFF=$(BUILD)/signoff/eco

@@ -36,6 +36,20 @@ its own.
                            whose abstract has a ``VDD`` strap in five      x = 20.16 um runs from y = 2290.05 to
                            pieces (``grid_straps.rst``)                    2525.67 um, short of the core's 11.34 to
                                                                            2525.04 um"
+   ``check-handoff``       the nominal SPEF under the slow SPEF's name,    fails, setup differs from sign-off's by
+                           on two layouts (``handoff_corners``)            0.294 ns and by 0.068 ns, over 0.05 ns
+   ``check-handoff``       no sign-off report, a report of another         fails on each, "no sign-off report" and
+                           layout, a figure missing                        the missing or foreign figure
+   ``lane-registers``      release 1.0's synthesized netlist               fails, 8 problems: both valid inputs and
+                           (``lane_registers``)                            ``det*_data[95:94]`` reach logic
+   ``lane-registers``      hand-edited netlists: a ready from an AND       fails on each, "driven by bad_and",
+                           gate or a ``Q_N``, a lane bit on a scan         "inverted output", "pin SCD", "no such
+                           flop's ``SCD``, a port turned into a wire, a    input port", "the file ends inside the
+                           cut netlist                                     module"
+   ``check-floorplan``     the placed DEF of a run without spares, and     fails, 19 "spare group ... is missing",
+                           DEFs with a group deleted, a spare moved,       and 4 and 3 failures on the edits
+                           unfixed or connected, a flop clock on a tie,
+                           a tie with 9 loads, an input left open
    ``flow/scale_spef.py``  an empty SPEF                                   fails, "holds no net or no capacitor",
                                                                            exit 1
    ``.ci/run``             ``signoff`` left off the path, and              fails before any install, "signoff is
