@@ -13,11 +13,14 @@ CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 CHIP_LAYERS = ("TopMetal2",)
 MODES = ("func", "shift")
-# The views, timed one corner a session with that corner's SPEF, must give sign-off's worst slacks within
-# this. Sign-off extracts its own parasitics, with about 3% less capacitance, and picks its own reference
-# register for the port delays, which moves a worst slack by a few tens of picoseconds. The nominal SPEF
-# read at the slow corner can be off by several times this.
+# The views, timed one corner a session with that corner's SPEF, must not read a worst slack better than
+# sign-off's by more than the first figure, nor worse by more than the second. Sign-off extracts its own
+# parasitics, with about 3% less wire capacitance than the flow, which on a long setup path of the
+# release 1.1 layout read 0.094 ns worse, and it picks its own reference register for the port delays,
+# which moves a worst slack by a few tens of picoseconds. A view that reads better hides a miss, and the
+# nominal SPEF read at the slow corner reads better by more than the first figure.
 TOLERANCE_NS = 0.05
+PESSIMISM_NS = 0.15
 
 misses = []
 
@@ -363,7 +366,7 @@ def check_timing(folder, signoff_dir, def_file, core_period):
         miss(f"{report_path} times core_clk at {figures.get('period_core_clk_ns')} ns, not {core_period} ns")
         return
     print(f"check_handoff: {report_path}: {report.get('name')}, {report.get('verdict')}, "
-          f"on this layout, tolerance {TOLERANCE_NS:.3f} ns")
+          f"on this layout, views at most {TOLERANCE_NS:.3f} ns better and {PESSIMISM_NS:.3f} ns worse")
     for mode in MODES:
         for corner in CORNERS:
             try:
@@ -379,8 +382,10 @@ def check_timing(folder, signoff_dir, def_file, core_period):
                     continue
                 line = (f"{mode} {corner} {check}: views {own:+.3f} ns with {parasitics}, "
                         f"sign-off {theirs:+.3f} ns, difference {own - theirs:+.3f} ns")
-                if abs(own - theirs) > TOLERANCE_NS:
-                    miss(f"{line}, over {TOLERANCE_NS:.3f}")
+                if own - theirs > TOLERANCE_NS:
+                    miss(f"{line}, better by over {TOLERANCE_NS:.3f}")
+                elif theirs - own > PESSIMISM_NS:
+                    miss(f"{line}, worse by over {PESSIMISM_NS:.3f}")
                 else:
                     print(f"check_handoff: {line}")
 
