@@ -1,6 +1,58 @@
 120 MHz revision by timing ECO
 ==============================
 
+Release 1.1
+-----------
+
+The 120 MHz revision of release 1.1 was made with ``make eco eco-gds
+eco-check`` from the frozen, routed 115 MHz layout of the registered-lane
+RTL, and signed off with ``signoff run signoff/zaffre_rda_120.toml
+--record`` into ``build/signoff/eco``, with 8 threads, as part of
+``release_1_1``.
+
+At 8.33 ns, with the lane budgets at 65% of the new period, the frozen
+layout read +0.220 ns of setup at the slow corner and +0.051 ns of hold at
+the fast corner on the flow's corner copies of its extraction. Both are
+above the round's margins (0.15 ns and 0.03 ns), so round 1 repaired
+nothing::
+
+   eco: round 1, start, slow corner: setup WNS 0.220 TNS 0.000, hold WNS 0.191 ns
+   eco: round 1, start, fast corner: setup WNS 2.129 TNS 0.000, hold WNS 0.051 ns
+   eco: round 1 starts with 44926 instances, fill aside
+   eco: round 1 added 0, removed 0, resized 0, moved 0 instances, 0 of 44926 (0.00%)
+   eco: round 1 changed no net, so the routes stand as they are
+
+.. table:: Rounds of release 1.1, func mode, flow's corner copies of its extraction
+
+   ========  ============  ============  ==========  ==================
+   round     setup, slow   hold, fast    instances   added or changed
+   ========  ============  ============  ==========  ==================
+   start     +0.220 ns     +0.051 ns     44,926      frozen layout
+   1         +0.220 ns     +0.051 ns     44,926      none
+   ========  ============  ============  ==========  ==================
+
+``eco-check`` found no instance added, removed, resized or moved, and the
+macros, the die and the 288 pins equal to the frozen layout. The revision's
+layout is therefore the frozen one, and its DEF is identical to the start.
+Sign-off's frozen check compares a layout with its start and stops on an
+identical one::
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+   ERROR goals        4 of 5 items passed
+           error eco_changed_share: this run measured no figure cells_added; ...
+
+Both items stay in ``signoff/pending`` with reasons that begin ``tool:``,
+and ``eco-check`` stands in for them. SIGNOFFSUMMARY
+
+The frozen layout meets 8.33 ns because the 115 MHz layout now keeps that
+margin: its sign-off setup slack is +0.684 ns at 8.70 ns, against +0.355 ns
+in release 1.0, after the changes in ``repair_extraction``. No edit path of
+the round (repair, legalization, incremental routing) ran in this release.
+
+Release 1.0
+-----------
+
 The 120 MHz revision was made with ``make eco eco-gds eco-check`` from the
 frozen, routed 115 MHz layout (``build/layout/final.odb``, the layout
 signed off in ``cell_liberty``), and signed off with
@@ -9,7 +61,7 @@ signed off in ``cell_liberty``), and signed off with
 this record.
 
 Round
------
+~~~~~
 
 The frozen layout here is the one signed off in ``cell_liberty``, timed with
 the cell Liberty that sign-off reads. At 8.33 ns, with the lane budgets at
@@ -57,7 +109,7 @@ the touched nets. Moving cells, which the requirements allow, is not part
 of the script.
 
 Earlier rounds
---------------
+~~~~~~~~~~~~~~
 
 On the layout before the grid fix, the frozen layout met 8.33 ns without
 edits (+0.628 ns on the flow's nominal extraction), and the round changed
@@ -86,7 +138,7 @@ The causes of the gap between the flow's timing and sign-off's, and their
 fixes, are in ``cell_liberty.rst``.
 
 Sign-off
---------
+~~~~~~~~
 
 The configuration includes the same locked limits as the base, runs the
 func mode at ``CORE_PERIOD`` = 8.33 and the power workload at 8.33 ns, and

@@ -2,33 +2,32 @@ name,figure,value
 zaffre_rda,bench_detections_per_cycle,2
 zaffre_rda,bench_hot_bucket_per_cycle,1
 zaffre_rda,bench_pool_hot_per_cycle,0.5
-zaffre_rda,cell_area_um2,851093
+zaffre_rda,cell_area_um2,852712
 zaffre_rda,core_area_um2,3.94792e+06
 zaffre_rda,die_area_um2,4.03467e+06
 zaffre_rda,excepted_endpoints,80
 zaffre_rda,exceptions,9
-zaffre_rda,hold_slack_ns,0.053374
+zaffre_rda,hold_slack_ns,0.04976
 zaffre_rda,max_delays_ns,8
 zaffre_rda,period_ns,8.7
-zaffre_rda,power_mw,74.0317
-zaffre_rda,setup_slack_ns,0.354843
-zaffre_rda,synth_cells,35262
+zaffre_rda,power_mw,73.4448
+zaffre_rda,setup_slack_ns,0.683826
+zaffre_rda,synth_cells,35283
 zaffre_rda,timed_endpoints,34282
-zaffre_rda,wire_length_um,3.19633e+06
+zaffre_rda,wire_length_um,3.13011e+06
 zaffre_rda_120,bench_detections_per_cycle,2
 zaffre_rda_120,bench_hot_bucket_per_cycle,1
 zaffre_rda_120,bench_pool_hot_per_cycle,0.5
-zaffre_rda_120,cell_area_um2,851142
+zaffre_rda_120,cell_area_um2,852712
 zaffre_rda_120,core_area_um2,3.94792e+06
 zaffre_rda_120,die_area_um2,4.03467e+06
-zaffre_rda_120,eco_changed_share,0.000648595
 zaffre_rda_120,excepted_endpoints,80
 zaffre_rda_120,exceptions,9
-zaffre_rda_120,hold_slack_ns,0.064217
+zaffre_rda_120,hold_slack_ns,0.04976
 zaffre_rda_120,max_delays_ns,8
 zaffre_rda_120,period_ns,8.33
-zaffre_rda_120,power_mw,77.2405
-zaffre_rda_120,setup_slack_ns,0.21801
-zaffre_rda_120,synth_cells,44702
+zaffre_rda_120,power_mw,76.6355
+zaffre_rda_120,setup_slack_ns,0.313825
+zaffre_rda_120,synth_cells,44915
 zaffre_rda_120,timed_endpoints,34282
-zaffre_rda_120,wire_length_um,3.1964e+06
+zaffre_rda_120,wire_length_um,3.13011e+06
