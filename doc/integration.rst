@@ -98,18 +98,16 @@ applies to them.
 Port budgets
 ------------
 
-The lane data and the report outputs are registered at the pins, and each
-lane's ready is driven by a register. Each lane's valid, however, passes
-through logic before its first register. It feeds the handshake (take =
-valid & ready), and through it the credit counter, the idle flag, the ready
-register and the flush detect of the lane. The flush detect also takes the
-record kind (``det0_data[95:94]`` and ``det1_data[95:94]``) and closes both
-lanes, so these bits reach the ready registers of both lanes as well.
-``det0_valid`` has the block's worst setup slack from a port, 0.635 ns into
-the ready register of lane 1 and 0.639 ns into the credit counter of lane 0
-(sign-off run ``cell_liberty``, slow corner). On the report side,
-``rpt_tready`` feeds the loads of the output and skid registers and the read
-enable of the report FIFO. The constraints give each interface a share of
+Both directions of each lane are registered at the pins: every
+``det*_valid`` and ``det*_data`` bit goes straight into a flop, with only
+port and hold buffers in front of it, and each ready comes straight from a
+flop. The lane inputs therefore need almost nothing of the 35% that the
+budget leaves inside the block, and their tightest check is hold at the fast
+corner, where the hold buffers hold them. On the report side the outputs
+come straight from registers, and ``rpt_tready`` is not registered. It
+reaches the output and skid registers, the read pointer and the report FIFO
+macros' read enables through up to 13 gates (``doc/interface.rst``).
+The constraints give each interface a share of
 the period outside the block, counted from the mean arrival of the block's
 clock at its registers. The SDC names one register near that mean as the
 reference pin of each port delay.
@@ -272,7 +270,7 @@ The layout holds 19 groups of spare cells for a later change in metal alone.
 Every group contains the same 21 logic cells and the 6 tie cells that hold
 their inputs, so the set is 513 cells, 1.14% of the 44,915 standard cells of
 the routed layout (fill aside). The 399 logic cells alone are 0.89% (run
-``spare_cells``).
+``release_1_1``).
 
 .. table:: Cells of every spare group
 
@@ -337,7 +335,7 @@ hold most of the pool's logic and its request queues, so they have groups of
 their own.
 
 The free tracks are counted by ``flow/spare_tracks.tcl`` on the routed layout
-of run ``spare_cells``, in a window 20 um beyond each group's cells (about
+of run ``release_1_1``, in a window 20 um beyond each group's cells (about
 70 x 55 um, 145 vertical and 131 horizontal tracks, 118 vertical in
 ``west``). A track is free where no wire, via, supply shape or pin takes it
 anywhere in the window, so the figures count tracks that pass the group

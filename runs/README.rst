@@ -8,27 +8,33 @@ tree is built.
 
 .. table:: Runs
 
-   ======================  ===============  =======  =======  ===============  ==========  =====  ==============
-   run                     stage reached    WNS ns   TNS ns   hold             overflow    DRC    core area mm2
-   ======================  ===============  =======  =======  ===============  ==========  =====  ==============
-   ``synth_bank_count``    synthesis        -1.76    -27.2    not timed        none        none   not placed
-   ``place_4banks``        placement        +0.768   0        not timed        not routed  none   4.741
-   ``floorplan_3banks``    placement        +0.919   0        22 misses,       1,803 [1]_  none   3.941
-                                                              -0.590 [2]_
-   ``route_3banks``        sign-off         +0.841   0        +0.061           3,102 [3]_  0      3.948
-   ``signoff_full``        SIGNOFF PASS     +0.841   0        +0.061           3,102 [3]_  0      3.948
-   ``eco_120``, first      SIGNOFF PASS     +0.600   0        +0.061           none [4]_   0      3.948
-                           at 8.33 ns
-   ``grid_straps``         SIGNOFF PASS     +0.229   0        +0.090           3,443 [3]_  0      3.948
-   ``eco_120``, second     SIGNOFF PASS     +0.326   0        +0.091           none [5]_   0      3.948
-                           at 8.33 ns
-   ``cell_liberty``        SIGNOFF PASS     +0.355   0        +0.053           3,245 [3]_  0      3.948
-   ``eco_120``             SIGNOFF PASS     +0.218   0        +0.064           none [6]_   0      3.948
-                           at 8.33 ns
-   ``release_1_0``         SIGNOFF PASS     +0.355   0        +0.053           3,245 [3]_  0      3.948
-                           both revisions,
-                           clean clone
-   ======================  ===============  =======  =======  ===============  ==========  =====  ==============
+   =======================  ===============  =======  =======  ===============  ==========  =====  ==============
+   run                      stage reached    WNS ns   TNS ns   hold             overflow    DRC    core area mm2
+   =======================  ===============  =======  =======  ===============  ==========  =====  ==============
+   ``synth_bank_count``     synthesis        -1.76    -27.2    not timed        none        none   not placed
+   ``place_4banks``         placement        +0.768   0        not timed        not routed  none   4.741
+   ``floorplan_3banks``     placement        +0.919   0        22 misses,       1,803 [1]_  none   3.941
+                                                               -0.590 [2]_
+   ``route_3banks``         sign-off         +0.841   0        +0.061           3,102 [3]_  0      3.948
+   ``signoff_full``         SIGNOFF PASS     +0.841   0        +0.061           3,102 [3]_  0      3.948
+   ``eco_120``, first       SIGNOFF PASS     +0.600   0        +0.061           none [4]_   0      3.948
+                            at 8.33 ns
+   ``grid_straps``          SIGNOFF PASS     +0.229   0        +0.090           3,443 [3]_  0      3.948
+   ``eco_120``, second      SIGNOFF PASS     +0.326   0        +0.091           none [5]_   0      3.948
+                            at 8.33 ns
+   ``cell_liberty``         SIGNOFF PASS     +0.355   0        +0.053           3,245 [3]_  0      3.948
+   ``eco_120``              SIGNOFF PASS     +0.218   0        +0.064           none [6]_   0      3.948
+                            at 8.33 ns
+   ``release_1_0``          SIGNOFF PASS     +0.355   0        +0.053           3,245 [3]_  0      3.948
+                            both revisions,
+                            clean clone
+   ``repair_extraction``    sign-off timing  +1.230   0        +0.043           none [7]_   not    3.948
+                            only                                                            run
+   ``release_1_1``          SIGNOFF PASS     +0.684   0        +0.050           1,977 [3]_  0      3.948
+                            115 MHz, OPEN
+                            120 MHz [8]_,
+                            clean clone
+   =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
    not a stage of the flow.
@@ -38,9 +44,18 @@ tree is built.
 .. [4] The ECO round changed no net, so no route was redone.
 .. [5] Incremental global route of the 10 nets on the four resized cells.
 .. [6] Incremental global route of the 58 nets on the 29 new or resized cells.
+.. [7] The flow stops on any overflow of the full capacity; the overflow over
+   the held-back capacity was not measured on this layout.
+.. [8] At 8.33 ns: +0.314 ns setup, +0.050 ns hold, no instance changed. Two
+   items that sign-off cannot judge for an unchanged ECO layout stay in
+   ``signoff/pending``.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
+
+``lane_registers`` and ``handoff_corners`` record checks of the project's
+own rather than layouts, so they have no row. ``lane_handshake`` is the
+mutant run recorded in ``mutants.rst``.
 
 ``route_congestion`` measures the routed layout of ``cell_liberty`` without
 changing it, so it has no row. It draws the global-route congestion and

@@ -104,6 +104,16 @@ route log and ``signoff run --only timing`` agreed closely:
    hold, fast, ns            +0.045    +0.043
    ========================  ========  ========
 
+On the release layout (``release_1_1``) the hold figures agree as closely,
+but the worst setup path reads +0.590 ns in the flow against +0.684 ns in
+sign-off. On that path, 25 stages from the report multiplexer's queue
+counters to its write-data register, every stage is 2 to 7 ps slower in the
+flow, and its launch clock 0.019 ns later. The flow's extraction carries
+2.9% more wire capacitance than sign-off's on the same layout (513.1 against
+498.5 pF, with the same rules file and the same via resistances), and timed
+with sign-off's parasitics the flow's netlist gives +0.683 ns. The two
+extractors were not compared further.
+
 Both worst hold paths are now lane inputs into their pin registers, the
 same in the flow and in sign-off. The worst setup path is a bank's SRAM
 read (``gen_bank[1].u_mem_hi.u_macro/A_DOUT[7]`` to
