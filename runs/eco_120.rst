@@ -43,7 +43,15 @@ identical one::
            error eco_changed_share: this run measured no figure cells_added; ...
 
 Both items stay in ``signoff/pending`` with reasons that begin ``tool:``,
-and ``eco-check`` stands in for them. SIGNOFFSUMMARY
+and ``eco-check`` stands in for them. Every other check passed::
+
+   PASS  slack        30 of 30 items passed
+   SIGNOFF OPEN zaffre_rda_120 (not signed off): 28 passed; open: frozen, goals; not applicable: rebuilt, levels, faults, record
+
+Sign-off read +0.314 ns of setup at 8.33 ns, +0.050 ns of hold and 76.6 mW
+at the workload. Its setup is 0.094 ns above the flow's on the same path,
+because the flow's extraction carries about 3% more wire capacitance
+(``handoff_corners``).
 
 The frozen layout meets 8.33 ns because the 115 MHz layout now keeps that
 margin: its sign-off setup slack is +0.684 ns at 8.70 ns, against +0.355 ns
