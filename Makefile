@@ -19,6 +19,7 @@ help:
 	@echo "make eco        the 120 MHz timing ECO rounds on the routed layout into $(BUILD)/eco"
 	@echo "make eco-gds    the ECO layout streamed to GDS, and eco-check against the frozen layout"
 	@echo "make views      hand-off views of both revisions into $(BUILD)/handoff"
+	@echo "make integration-tables RUN=NAME  latency and port tables of doc/integration.rst from HANDOFF_DIR"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
 	@echo "make model      protocol models (outside CI)"
@@ -36,6 +37,7 @@ include mk/model.mk
 -include mk/latency.mk
 -include mk/lanes.mk
 -include mk/scan.mk
+-include mk/integration.mk
 -include tools/xcheck.mk
 
 # Testbench in Verilator, one run for each entry of design.json

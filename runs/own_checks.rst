@@ -40,6 +40,16 @@ its own.
                            on two layouts (``handoff_corners``)            0.294 ns and by 0.068 ns, over 0.05 ns
    ``check-handoff``       no sign-off report, a report of another         fails on each, "no sign-off report" and
                            layout, a figure missing                        the missing or foreign figure
+   ``integration-tables``  a copy of the release 1.1 views whose slow      fails, "zaffre_rda_slow_1p08V_125C.lib lacks
+                           view lacks the ``det1_data`` bus                96 ports of the netlist", exit 1, and the
+                                                                           document is left as it was
+   ``integration-tables``  copies with the fast view deleted, one of its   fails on each, "missing or empty", "cannot
+                           entries made ``0.1x``, its ``scan_en`` hold     read '0.1x0.07849' as a number", "no hold
+                           arcs removed, the early and late arcs of        arc on core_clk", "later in its early arc
+                           ``det0_ready`` swapped in the slow view, the    (2.6361) than in its late arc (2.6340)", "no
+                           report output delays taken off the              late output delay", "core period of 8.7000
+                           constraints, 8.33 ns given for 8.70 ns views,   ns, not 8.33 ns", "no '.. end of generated
+                           a document without end markers, no ``RUN``      tables'", and "name the run"
    ``lane-registers``      release 1.0's synthesized netlist               fails, 8 problems: both valid inputs and
                            (``lane_registers``)                            ``det*_data[95:94]`` reach logic
    ``lane-registers``      hand-edited netlists: a ready from an AND       fails on each, "driven by bad_and",
