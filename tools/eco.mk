@@ -1,29 +1,38 @@
 # Timing ECO commands
 
 ECO_DIR ?= $(BUILD)/eco
-ECO_PERIOD = 8.33
-ECO_ROUNDS = 1
-ECO_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(ECO_DIR) BANK_COUNT=$(BANK_COUNT) \
-          THREADS=$(LAYOUT_THREADS) CORE_PERIOD=$(ECO_PERIOD)
+ECO_125_DIR ?= $(BUILD)/eco_125
+ECO_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
 
-.PHONY: eco
+.PHONY: eco eco-125
 
-# One round: $(1) round, $(2) folder and $(3) stage that it starts from
+# One round: $(1) revision folder, $(2) period, $(3) round, $(4) folder and $(5) stage that it starts from
 define eco_round
-$(ECO_DIR)/round$(1).odb $(ECO_DIR)/round$(1).def $(ECO_DIR)/round$(1).spef: $(2)/$(3).odb eco/eco_round.tcl $(LAYOUT_SDC)
-	@mkdir -p $(ECO_DIR)/logs
-	@echo "eco: round $(1), log in $(ECO_DIR)/logs/round$(1).log"
-	@$(ECO_ENV) ECO_ROUND=$(1) ECO_START_DIR=$(2) ECO_START_STAGE=$(3) $(LAYPNR) eco/eco_round.tcl \
-	    > $(ECO_DIR)/logs/round$(1).log 2>&1 || \
-	    { tail -n 20 $(ECO_DIR)/logs/round$(1).log; echo "eco: round $(1) failed"; exit 1; }
-	@grep -h "^eco:" $(ECO_DIR)/logs/round$(1).log
+$(1)/round$(3).odb $(1)/round$(3).def $(1)/round$(3).spef: $(4)/$(5).odb eco/eco_round.tcl flow/config.tcl $(LAYOUT_SDC)
+	@mkdir -p $(1)/logs
+	@echo "eco: round $(3) at $(2) ns, log in $(1)/logs/round$(3).log"
+	@$(ECO_ENV) LAYOUT_DIR=$(1) CORE_PERIOD=$(2) ECO_ROUND=$(3) ECO_START_DIR=$(4) ECO_START_STAGE=$(5) \
+	    $(LAYPNR) eco/eco_round.tcl > $(1)/logs/round$(3).log 2>&1 || \
+	    { tail -n 20 $(1)/logs/round$(3).log; echo "eco: round $(3) failed"; exit 1; }
+	@grep -h "^eco:" $(1)/logs/round$(3).log
 endef
 
-$(eval $(call eco_round,1,$(LAYOUT_DIR),final))
+# The last round is the revision's layout: $(1) revision folder, $(2) last round
+define eco_final
+$(1)/final.odb $(1)/final.def $(1)/final.spef $(1)/zaffre_rda_final.v: $(1)/round$(2).odb
+	for suffix in odb def spef; do cp $(1)/round$(2).$$$$suffix $(1)/final.$$$$suffix; done
+	for corner in slow fast; do cp $(1)/round$(2)_$$$$corner.spef $(1)/final_$$$$corner.spef; done
+	cp $(1)/zaffre_rda_round$(2).v $(1)/zaffre_rda_final.v
+endef
 
-# The last round is the revision's layout
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(ECO_DIR)/zaffre_rda_final.v: $(ECO_DIR)/round$(ECO_ROUNDS).odb
-	for suffix in odb def spef; do cp $(ECO_DIR)/round$(ECO_ROUNDS).$$suffix $(ECO_DIR)/final.$$suffix; done
-	cp $(ECO_DIR)/zaffre_rda_round$(ECO_ROUNDS).v $(ECO_DIR)/zaffre_rda_final.v
+# 120 MHz revision
+$(eval $(call eco_round,$(ECO_DIR),8.33,1,$(LAYOUT_DIR),final))
+$(eval $(call eco_final,$(ECO_DIR),1))
 
 eco: $(ECO_DIR)/final.odb
+
+# 125 MHz revision
+$(eval $(call eco_round,$(ECO_125_DIR),8.00,1,$(LAYOUT_DIR),final))
+$(eval $(call eco_final,$(ECO_125_DIR),1))
+
+eco-125: $(ECO_125_DIR)/final.odb
