@@ -18,7 +18,9 @@ help:
 	@echo "make handoff    LEF, Liberty, netlists, SPEF, SDC and GDS of HANDOFF_LAYOUT into HANDOFF_DIR"
 	@echo "make eco        the 120 MHz timing ECO rounds on the routed layout into $(BUILD)/eco"
 	@echo "make eco-gds    the ECO layout streamed to GDS, and eco-check against the frozen layout"
-	@echo "make views      hand-off views of both revisions into $(BUILD)/handoff"
+	@echo "make eco-125    the 125 MHz timing ECO rounds on the routed layout into $(BUILD)/eco_125"
+	@echo "make eco-125-gds eco-125-check  its GDS and its check against the frozen layout"
+	@echo "make views      hand-off views of the base and both revisions into $(BUILD)/handoff"
 	@echo "make integration-tables RUN=NAME  latency and port tables of doc/integration.rst from HANDOFF_DIR"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
@@ -89,17 +91,24 @@ signoff:
 	$(MAKE) --no-print-directory synth place route gds clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory scan-sim xcheck xcheck-netlist latency latency-fault check-floorplan
-	$(MAKE) --no-print-directory eco eco-gds eco-check lane-registers-final
+	$(MAKE) --no-print-directory eco eco-gds eco-check eco-125 eco-125-gds eco-125-check lane-registers-final
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco
+	signoff run $(ECO_125_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_125
 	$(MAKE) --no-print-directory views
 
-# Release bars of both revisions, on the layouts that make signoff built
+# Release bars of the base and both revisions, on the layouts that make signoff built
+# Each run is made, so that a failing one does not hide the verdicts of the others.
 release:
-	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release
-	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release || failed=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco || failed=1; \
+	signoff run $(ECO_125_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco_125 || failed=1; \
+	test $$failed -eq 0
 
-# Hand-off views of both revisions
+# Hand-off views of the base and both revisions
 views:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(BUILD)/eco HANDOFF_DIR=$(BUILD)/handoff/eco CORE_PERIOD=8.33 \
 	    HANDOFF_SIGNOFF=$(BUILD)/signoff/eco
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(BUILD)/eco_125 HANDOFF_DIR=$(BUILD)/handoff/eco_125 CORE_PERIOD=8.00 \
+	    HANDOFF_SIGNOFF=$(BUILD)/signoff/eco_125

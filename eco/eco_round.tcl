@@ -18,8 +18,8 @@ set start_spef [file join $start_dir $start_stage.spef]
 # Time the func mode at the revision's period on an extraction
 # The parasitics are read ahead of the constraints, since the port budgets take their reference register
 # from the clock arrivals, and again after them, since the constraints set the port loads.
-proc time_extracted {spef} {
-    set ::SIGNOFF_MODE func
+proc time_extracted {spef {mode func}} {
+    set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
     read_corner_spefs $spef
     read_timing
@@ -27,13 +27,83 @@ proc time_extracted {spef} {
     read_corner_spefs $spef
 }
 
-proc report_round {label} {
-    foreach scene [sta::scenes] {
-        puts [format "eco: round %s, %s, %s corner: setup WNS %.3f TNS %.3f, hold WNS %.3f ns" \
-            $::round $label [$scene name] \
-            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
-            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-            [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+# Report setup at the slow corner and hold at the fast corner in both modes, and end in func mode
+proc report_round {label spef} {
+    foreach mode {shift func} {
+        time_extracted $spef $mode
+        foreach scene [sta::scenes] {
+            puts [format "eco: round %s, %s, %s mode, %s corner: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" \
+                $::round $label $mode [$scene name] \
+                [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+                [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+                [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+                [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+        }
+    }
+}
+
+# Name the class of a path by its ends
+proc path_class {start end} {
+    if {[regexp {u_\w*mem\w*\.u_macro/} $start]} {
+        return "SRAM read"
+    }
+    foreach {pattern class} {
+        {^u_report_mux\.fifo_wr_data} "report multiplexer into FIFO write data"
+        {^u_report_mux\.}             "report multiplexer, other"
+        {^u_pool\.}                   "pool queue"
+        {^gen_bank\[\d+\]\.u_bank\.} "bank merge loop"
+        {^u_crossbar\.}               "crossbar"
+        {^u_ingress\d\.}              "lane"
+        {^u_config\.}                 "configuration"
+        {^u_report_fifo\.}            "report FIFO"
+    } {
+        if {[regexp $pattern $end]} {
+            return $class
+        }
+    }
+    return "other"
+}
+
+# Group the setup endpoints near the margin by class, with what limits the worst path of each
+# The skew is the launch clock's arrival less the capture clock's, so a positive figure works against the path.
+proc report_classes {label window} {
+    set classes [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max [expr {$::setup_margin + $window}] -sort_by_slack] {
+        set start [get_full_name [$path_end startpoint]]
+        set end [get_full_name [$path_end endpoint]]
+        set class [path_class $start $end]
+        set slack [expr {1e9 * [$path_end slack]}]
+        if {![dict exists $classes $class]} {
+            set stages 0
+            set slowest {0 none}
+            set previous ""
+            foreach point [$path_end points] {
+                set pin [$point pin]
+                if {[get_property $pin direction] ne "output"} {
+                } elseif {[incr stages] > 1} {
+                    set delay [expr {1e9 * ([$point arrival] - $previous)}]
+                    if {$delay > [lindex $slowest 0]} {
+                        set slowest [list $delay [get_property [get_cells -of_objects $pin] ref_name]]
+                    }
+                }
+                set previous [$point arrival]
+            }
+            set skew ""
+            set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [$path_end startpoint]] -filter "is_clock==1"]
+            if {[llength $clock_pin] == 1} {
+                set skew [format "skew %+.3f ns" [expr {[get_property $clock_pin arrival_max_rise] - 1e9 * [$path_end target_clk_delay]}]]
+            }
+            dict set classes $class [list 0 0 $slack $stages $slowest $skew $start $end]
+        }
+        lassign [dict get $classes $class] inside failing
+        dict set classes $class [lreplace [dict get $classes $class] 0 1 \
+            [expr {$inside + ($slack < $::setup_margin)}] [expr {$failing + ($slack < 0)}]]
+    }
+    dict for {class figures} $classes {
+        lassign $figures inside failing worst stages slowest skew start end
+        puts [format "eco: round %s, %s, %s: %d endpoints inside %.2f ns, %d failing, worst %.3f ns over %d stages, slowest %s at %.3f ns, %s, %s to %s" \
+            $::round $label $class $inside $::setup_margin $failing $worst $stages [lindex $slowest 1] [lindex $slowest 0] [expr {$skew eq "" ? "skew not timed" : $skew}] $start $end]
     }
 }
 
@@ -41,9 +111,9 @@ proc is_fill {inst} {
     return [expr {[lsearch -exact $::fill_masters [[$inst getMaster] getName]] >= 0}]
 }
 
-time_extracted $start_spef
+report_round start $start_spef
 puts "eco: round $round from [file join $start_dir $start_stage].odb, core_clk at [get_property [get_clocks core_clk] period] ns"
-report_round start
+report_classes start 0.35
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
     > [file join $reports round${round}_start_setup.txt]
 
@@ -130,6 +200,15 @@ puts [format "eco: round %s added %d, removed %d, resized %d, moved %d instances
     $round [llength $added] $removed [llength $resized] [llength $moved] $changed [dict size $before] \
     [expr {100.0 * $changed / [dict size $before]}]]
 
+# List the changed instances for the layout picture and the record
+set listing [open [file join $reports round${round}_changed.txt] w]
+foreach {kind instances} [list added $added resized $resized moved $moved] {
+    foreach inst $instances {
+        puts $listing "$kind [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $listing
+
 # Take the wires off every net whose pins were touched, and route them again
 set touched [dict create]
 foreach inst [concat $added $resized $moved] {
@@ -170,8 +249,8 @@ save_stage round$round
 extract_layout
 write_spef [file join $eco_dir round$round.spef]
 write_corner_spefs [file join $eco_dir round$round.spef]
-time_extracted [file join $eco_dir round$round.spef]
-report_round extracted
+report_round extracted [file join $eco_dir round$round.spef]
+report_classes extracted 0.35
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
     > [file join $reports round${round}_setup.txt]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \

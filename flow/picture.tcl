@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] config.tcl]
 set stage [setting PICTURE_STAGE place_detail]
 set picture [file normalize [setting PICTURE [file join $layout_dir $stage.png]]]
 set show_spares [setting PICTURE_SPARES 0]
+set mark_file [setting PICTURE_MARK ""]
 
 # Read the kit and the stage's DEF
 read_lef $tech_lef
@@ -32,6 +33,24 @@ if {$show_spares && ![dict size $spare_outlines]} {
     error "picture: PICTURE_SPARES is set, but $stage holds no spare cells"
 }
 
+# Read the instances to mark, one "kind name master" line each, as an ECO round lists them
+set marks {}
+if {$mark_file ne ""} {
+    set listing [open $mark_file]
+    while {[gets $listing line] >= 0} {
+        lassign $line kind name
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "picture: $name of $mark_file is not in $stage"
+        }
+        lappend marks $kind $inst
+    }
+    close $listing
+    if {![llength $marks]} {
+        error "picture: $mark_file lists no instance"
+    }
+}
+
 # Draw cells, macros and pins, with the supply grid and rows left out
 # Spare cells are drawn in the red highlight and each group is named at its north-east corner.
 proc draw {} {
@@ -43,6 +62,17 @@ proc draw {} {
         }
         puts "picture: [dict size $::spare_outlines] spare groups marked"
     }
+    # Circle each marked cell and name its kind, since a cell is smaller than a pixel at this width
+    foreach {kind inst} $::marks {
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        add_label -position [list $x $y] -anchor center -color yellow -size 16 "o"
+        add_label -position [list [expr {$x + 20}] $y] -anchor "left center" -color yellow -size 8 $kind
+    }
+    if {[llength $::marks]} {
+        puts "picture: [expr {[llength $::marks] / 2}] changed instances marked"
+    }
     save_image -width [setting PICTURE_WIDTH 1000] \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {Misc/Instances/Names false} -display_option {Rows/* false} \
@@ -51,7 +81,7 @@ proc draw {} {
 
 # Draw in a hidden window when the session has none
 # Highlights and labels are kept only by the graphical session.
-if {$show_spares && ![gui::enabled]} {
+if {($show_spares || [llength $marks]) && ![gui::enabled]} {
     gui::show draw false
 } else {
     draw

@@ -1,22 +1,46 @@
-# GDS and checks of the 120 MHz revision
+# GDS and checks of the timing ECO revisions
 
 ECO_DIR ?= $(BUILD)/eco
+ECO_125_DIR ?= $(BUILD)/eco_125
 ECO_SIGNOFF_CONFIG = signoff/zaffre_rda_120.toml
+ECO_125_SIGNOFF_CONFIG = signoff/zaffre_rda_125.toml
 
-.PHONY: eco-gds eco-check signoff-eco
+.PHONY: eco-gds eco-check signoff-eco eco-125-gds eco-125-check signoff-eco-125 eco-125-picture
 
-# Stream the revision's layout
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/stream_gds.py
-	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_DIR)/final.def --gds $@ > $(ECO_DIR)/logs/stream_gds.log 2>&1 || \
-	    { tail -n 20 $(ECO_DIR)/logs/stream_gds.log; echo "eco: streaming failed"; exit 1; }
-	@grep "^stream_gds:" $(ECO_DIR)/logs/stream_gds.log
+# Stream a revision's layout: $(1) revision folder
+define eco_stream
+$(1)/final.gds: $(1)/final.def flow/stream_gds.py
+	$$(PYTHON_EXE) flow/stream_gds.py --def $(1)/final.def --gds $$@ > $(1)/logs/stream_gds.log 2>&1 || \
+	    { tail -n 20 $(1)/logs/stream_gds.log; echo "eco: streaming failed"; exit 1; }
+	@grep "^stream_gds:" $(1)/logs/stream_gds.log
+endef
 
+$(eval $(call eco_stream,$(ECO_DIR)))
+$(eval $(call eco_stream,$(ECO_125_DIR)))
+
+# 120 MHz revision
 eco-gds: $(ECO_DIR)/final.gds
 
 # Hold the revision to the frozen macros and to 5% of the instances
 eco-check: $(ECO_DIR)/final.def
 	python3 eco/check_eco.py --start $(LAYOUT_DIR)/final.def --final $(ECO_DIR)/final.def --limit-pct 5
 
-# Whole sign-off of the revision
 signoff-eco: $(ECO_DIR)/final.gds
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco
+
+# 125 MHz revision
+eco-125-gds: $(ECO_125_DIR)/final.gds
+
+eco-125-check: $(ECO_125_DIR)/final.def
+	python3 eco/check_eco.py --start $(LAYOUT_DIR)/final.def --final $(ECO_125_DIR)/final.def --limit-pct 5
+
+signoff-eco-125: $(ECO_125_DIR)/final.gds
+	signoff run $(ECO_125_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_125
+
+# Picture of the revision with the cells that its rounds added, resized or moved
+# OpenROAD draws it, since the router draws none.
+eco-125-picture: $(ECO_125_DIR)/final.def flow/picture.tcl
+	cat $(ECO_125_DIR)/reports/round*_changed.txt > $(ECO_125_DIR)/reports/changed.txt
+	LAYOUT_DIR=$(ECO_125_DIR) PICTURE_STAGE=final PICTURE_MARK=$(ECO_125_DIR)/reports/changed.txt \
+	    PICTURE=$(ECO_125_DIR)/reports/eco_125.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl

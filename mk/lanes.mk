@@ -9,6 +9,6 @@ LANE_CHECK   := python3 flow/check_lane_registers.py --liberty $(LANE_LIBERTY)
 lane-registers: $(BUILD)/synth/zaffre_rda.v $(BUILD)/layout/zaffre_rda_placed.v
 	$(LANE_CHECK) $(BUILD)/synth/zaffre_rda.v $(BUILD)/layout/zaffre_rda_placed.v
 
-# Check the routed layouts of both revisions
-lane-registers-final: $(BUILD)/layout/final.def $(BUILD)/eco/final.def
-	$(LANE_CHECK) $(BUILD)/layout/final.def $(BUILD)/eco/final.def
+# Check the routed layouts of the base and both revisions
+lane-registers-final: $(BUILD)/layout/final.def $(BUILD)/eco/final.def $(BUILD)/eco_125/final.def
+	$(LANE_CHECK) $(BUILD)/layout/final.def $(BUILD)/eco/final.def $(BUILD)/eco_125/final.def
