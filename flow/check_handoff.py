@@ -14,13 +14,13 @@ BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 CHIP_LAYERS = ("TopMetal2",)
 MODES = ("func", "shift")
 # The views, timed one corner a session with that corner's SPEF, must not read a worst slack better than
-# sign-off's by more than the first figure, nor worse by more than the second. Sign-off extracts its own
-# parasitics, with about 3% less wire capacitance than the flow, which on a long setup path of the
-# release 1.1 layout read 0.094 ns worse, and it picks its own reference register for the port delays,
-# which moves a worst slack by a few tens of picoseconds. A view that reads better hides a miss, and the
-# nominal SPEF read at the slow corner reads better by more than the first figure.
-TOLERANCE_NS = 0.05
-PESSIMISM_NS = 0.15
+# sign-off's by more than the first figure, nor worse by more than the second. The flow extracts the
+# layout with sign-off's extractor, so the parasitics are equal, and only the timer and the reference
+# register that sign-off picks for the port delays are left to differ. On the release 1.1 layout that
+# moved no worst slack by more than 0.005 ns in either mode at any corner. A view that reads better hides
+# a miss, and the nominal SPEF read at the slow corner reads better by more than the first figure.
+TOLERANCE_NS = 0.03
+PESSIMISM_NS = 0.03
 
 misses = []
 

@@ -176,7 +176,14 @@ proc corner_spef {spef corner} {
     return "[file rootname $spef]_$corner.spef"
 }
 
+# Put the layout's extraction in place of the session's, then scale it
 proc write_corner_spefs {spef} {
+    if {![info exists ::extracted_spef]} {
+        error "write_corner_spefs: no extraction of the layout, since extract_layout has not run"
+    }
+    file copy -force $::extracted_spef $spef
+    unset ::extracted_spef
+    puts "write_corner_spefs: $spef is the extraction of extract_layout"
     foreach {corner factor} $::corner_capacitance {
         puts [exec python3 [file join $::flow_dir scale_spef.py] $spef [corner_spef $spef $corner] $factor]
     }
@@ -188,29 +195,46 @@ proc read_corner_spefs {spef} {
     }
 }
 
-# Extract the routed layout with the technology LEF's via resistances
-# The platform's wire values, which the placement and global-route estimates need, also set every via
-# to a tenth of its resistance in the technology LEF or less, and extraction reads the via resistance
-# from the layer. The clock nets then came out two to four times less resistive than sign-off extracts them.
+# Extract the routed layout as sign-off does
+# The session's own extraction, on the same DEF, rules and via resistances, gave 2.9% more wire
+# capacitance than sign-off (11% on short nets, around vias and pin contacts), and read the worst setup
+# slack 0.10 ns low at the slow corner. None of its options closed that. The layout is therefore also
+# extracted by OpenROAD's extractor from a DEF of the session, with the LEFs that sign-off reads, and
+# write_corner_spefs writes that extraction. The session's extraction is kept only for write_spef.
 proc extract_layout {} {
-    set lef [open $::tech_lef]
-    set layer ""
-    set cut 0
-    while {[gets $lef line] >= 0} {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            set cut 0
-        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set cut 0
-        }
-    }
-    close $lef
     extract_parasitics -ext_model_file $::extraction_rules
+
+    # Write the layout and the extraction script
+    set work [file join $::layout_dir extraction]
+    file mkdir $work
+    set def [file join $work layout.def]
+    set spef [file join $work layout.spef]
+    file delete -force $spef
+    write_def $def
+    set lefs [list $::tech_lef $::cell_lef]
+    foreach master $::macro_masters {
+        lappend lefs $::kit/sg13g2_sram/lef/$master.lef
+    }
+    set script [file join $work extract.tcl]
+    set out [open $script w]
+    puts $out "foreach lef [list $lefs] { read_lef \$lef }"
+    puts $out [list read_def $def]
+    puts $out [list extract_parasitics -ext_model_file $::extraction_rules]
+    puts $out [list write_spef $spef]
+    close $out
+
+    # Extract in a session of its own
+    set log [file join $work extract.log]
+    if {[catch {exec openroad -no_splash -no_init -threads $::thread_count -exit $script > $log 2>@1} message]} {
+        error "extract_layout: extraction failed ($message), log in $log"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "extract_layout: no parasitics in $spef, log in $log"
+    }
+    set summary [exec grep -h "RCX-0045" $log]
+    puts "extract_layout: [string trim $summary], into $spef"
+    file delete $def
+    set ::extracted_spef $spef
 }
 
 # Write the database and its DEF
