@@ -113,7 +113,7 @@ proc is_fill {inst} {
 
 report_round start $start_spef
 puts "eco: round $round from [file join $start_dir $start_stage].odb, core_clk at [get_property [get_clocks core_clk] period] ns"
-report_classes start 0.35
+report_classes start 0.5
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
     > [file join $reports round${round}_start_setup.txt]
 
@@ -250,7 +250,7 @@ extract_layout
 write_spef [file join $eco_dir round$round.spef]
 write_corner_spefs [file join $eco_dir round$round.spef]
 report_round extracted [file join $eco_dir round$round.spef]
-report_classes extracted 0.35
+report_classes extracted 0.5
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
     > [file join $reports round${round}_setup.txt]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
