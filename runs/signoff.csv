@@ -31,3 +31,20 @@ zaffre_rda_120,setup_slack_ns,0.313825
 zaffre_rda_120,synth_cells,44915
 zaffre_rda_120,timed_endpoints,34282
 zaffre_rda_120,wire_length_um,3.13011e+06
+zaffre_rda_125,bench_detections_per_cycle,2
+zaffre_rda_125,bench_hot_bucket_per_cycle,1
+zaffre_rda_125,bench_pool_hot_per_cycle,0.5
+zaffre_rda_125,cell_area_um2,852712
+zaffre_rda_125,core_area_um2,3.94792e+06
+zaffre_rda_125,die_area_um2,4.03467e+06
+zaffre_rda_125,eco_changed_share,4.45286e-05
+zaffre_rda_125,excepted_endpoints,80
+zaffre_rda_125,exceptions,9
+zaffre_rda_125,hold_slack_ns,0.04976
+zaffre_rda_125,max_delays_ns,8
+zaffre_rda_125,period_ns,8
+zaffre_rda_125,power_mw,79.7295
+zaffre_rda_125,setup_slack_ns,0.158081
+zaffre_rda_125,synth_cells,44915
+zaffre_rda_125,timed_endpoints,34282
+zaffre_rda_125,wire_length_um,3.12978e+06
