@@ -68,7 +68,7 @@ proc draw {} {
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         add_label -position [list $x $y] -anchor center -color yellow -size 16 "o"
-        add_label -position [list [expr {$x + 20}] $y] -anchor "left center" -color yellow -size 8 $kind
+        add_label -position [list [expr {$x + 35}] $y] -anchor "left center" -color yellow -size 8 $kind
     }
     if {[llength $::marks]} {
         puts "picture: [expr {[llength $::marks] / 2}] changed instances marked"

@@ -42,5 +42,5 @@ signoff-eco-125: $(ECO_125_DIR)/final.gds
 eco-125-picture: $(ECO_125_DIR)/final.def flow/picture.tcl
 	cat $(ECO_125_DIR)/reports/round*_changed.txt > $(ECO_125_DIR)/reports/changed.txt
 	LAYOUT_DIR=$(ECO_125_DIR) PICTURE_STAGE=final PICTURE_MARK=$(ECO_125_DIR)/reports/changed.txt \
-	    PICTURE=$(ECO_125_DIR)/reports/eco_125.png QT_QPA_PLATFORM=offscreen \
+	    PICTURE=$(ECO_125_DIR)/reports/eco_125.png PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl
