@@ -34,6 +34,8 @@ tree is built.
                             115 MHz, OPEN
                             120 MHz [8]_,
                             clean clone
+   ``eco_125``              SIGNOFF PASS     +0.158   0        +0.050           none [9]_   0      3.948
+                            at 8.00 ns
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -49,12 +51,15 @@ tree is built.
 .. [8] At 8.33 ns: +0.314 ns setup, +0.050 ns hold, no instance changed. Two
    items that sign-off cannot judge for an unchanged ECO layout stay in
    ``signoff/pending``.
+.. [9] Incremental route of the 7 nets on the two resized cells.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
 
 ``lane_registers`` and ``handoff_corners`` record checks of the project's
-own rather than layouts, so they have no row. ``lane_handshake`` is the
+own rather than layouts, so they have no row. ``extraction`` compares the
+flow's parasitic extraction with sign-off's on a routed layout that it does
+not change, so it has none either. ``lane_handshake`` is the
 mutant run recorded in ``mutants.rst``.
 
 ``route_congestion`` measures the routed layout of ``cell_liberty`` without

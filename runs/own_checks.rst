@@ -40,6 +40,12 @@ its own.
                            on two layouts (``handoff_corners``)            0.294 ns and by 0.068 ns, over 0.05 ns
    ``check-handoff``       no sign-off report, a report of another         fails on each, "no sign-off report" and
                            layout, a figure missing                        the missing or foreign figure
+   ``check-handoff``       the release 1.1 views as released, written      fails at the 0.03 ns tolerance, 1 miss:
+                           with the router's own extraction                func slow setup 0.094 ns worse than
+                           (``extraction``)                                sign-off's
+   ``extract_layout``      a stand-in extractor that exits with 1, and     fails on each, "extraction failed" and
+                           ``write_corner_spefs`` without an extraction    "no extraction of the layout"
+                           (``extraction``)
    ``integration-tables``  a copy of the release 1.1 views whose slow      fails, "zaffre_rda_slow_1p08V_125C.lib lacks
                            view lacks the ``det1_data`` bus                96 ports of the netlist", exit 1, and the
                                                                            document is left as it was
