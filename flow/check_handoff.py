@@ -16,9 +16,10 @@ MODES = ("func", "shift")
 # The views, timed one corner a session with that corner's SPEF, must not read a worst slack better than
 # sign-off's by more than the first figure, nor worse by more than the second. The flow extracts the
 # layout with sign-off's extractor, so the parasitics are equal, and only the timer and the reference
-# register that sign-off picks for the port delays are left to differ. On the release 1.1 layout that
-# moved no worst slack by more than 0.005 ns in either mode at any corner. A view that reads better hides
-# a miss, and the nominal SPEF read at the slow corner reads better by more than the first figure.
+# register that sign-off picks for the port delays are left to differ. On the release 1.2 layouts that
+# moved a worst slack by at most 0.010 ns at 8.70 ns and 8.33 ns, and by 0.024 ns at 8.00 ns (fast corner,
+# lane inputs). A view that reads better hides a miss, and the router's own extraction of release 1.1
+# read 0.094 ns worse.
 TOLERANCE_NS = 0.03
 PESSIMISM_NS = 0.03
 
