@@ -36,6 +36,11 @@ tree is built.
                             clean clone
    ``eco_125``              SIGNOFF PASS     +0.158   0        +0.050           none [9]_   0      3.948
                             at 8.00 ns
+   ``release_1_2``          SIGNOFF PASS     +0.684   0        +0.050           1,977 [3]_  0      3.948
+                            115, 125 MHz,
+                            OPEN 120 MHz
+                            [8]_, clean
+                            clone
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
