@@ -128,7 +128,8 @@ CI
 
 ``.ci/run`` with an empty ``HOME`` on a clean clone of commit ``71c6012``
 (``cccfe41`` with the picture script and run records) printed
-``13 passed, 0 failed`` and ended with exit 0 after 236 s.
+``13 passed, 0 failed`` and ended with exit 0 after 236 s, and on commit
+``13eebf4``, with the release records, after 222 s.
 
 Not run
 -------
