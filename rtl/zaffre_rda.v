@@ -1,7 +1,12 @@
 // Zaffre-RDA top level
 
+// Set the bank count by define, since a derivative's design file can pass defines but no parameters
+`ifndef ZAFFRE_RDA_BANK_COUNT
+`define ZAFFRE_RDA_BANK_COUNT 3
+`endif
+
 module zaffre_rda #(
-    parameter BANK_COUNT = 3
+    parameter BANK_COUNT = `ZAFFRE_RDA_BANK_COUNT
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
