@@ -21,6 +21,8 @@ help:
 	@echo "make eco-125    the 125 MHz timing ECO rounds on the routed layout into $(BUILD)/eco_125"
 	@echo "make eco-125-gds eco-125-check  its GDS and its check against the frozen layout"
 	@echo "make views      hand-off views of the base and both revisions into $(BUILD)/handoff"
+	@echo "make b4-TARGET  any flow target on the four-bank derivative, into $(BUILD)/b4 (b4-synth, b4-place, b4-route, b4-gds)"
+	@echo "make signoff-b4 the derivative to GDS, its sign-off, own checks and views; function-b4, checks-b4, views-b4, release-b4"
 	@echo "make integration-tables RUN=NAME  latency and port tables of doc/integration.rst from HANDOFF_DIR"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
@@ -40,6 +42,7 @@ include mk/model.mk
 -include mk/lanes.mk
 -include mk/scan.mk
 -include mk/integration.mk
+-include mk/b4.mk
 -include tools/xcheck.mk
 
 # Testbench in Verilator, one run for each entry of design.json
@@ -95,17 +98,19 @@ signoff:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco
 	signoff run $(ECO_125_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_125
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory signoff-b4
 
-# Release bars of the base and both revisions, on the layouts that make signoff built
+# Release bars of the base, both revisions and the four-bank derivative, on the layouts that make signoff built
 # Each run is made, so that a failing one does not hide the verdicts of the others.
 release:
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release || failed=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco || failed=1; \
 	signoff run $(ECO_125_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco_125 || failed=1; \
+	$(MAKE) --no-print-directory release-b4 || failed=1; \
 	test $$failed -eq 0
 
-# Hand-off views of the base and both revisions
+# Hand-off views of the base and both revisions; views-b4 writes the derivative's
 views:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(BUILD)/eco HANDOFF_DIR=$(BUILD)/handoff/eco CORE_PERIOD=8.33 \

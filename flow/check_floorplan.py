@@ -269,7 +269,7 @@ def check_macros(design, cells, banks):
     if fifo_low[0] <= bank_x[2] + 2 * HALO:
         fail("no east spine between the bank column and the east column")
     note(f"pool channel {pool_channel:.1f} um, FIFO channel {fifo_channel:.1f} um, east spine {fifo_low[0] - bank_x[2]:.1f} um")
-    return {"fifo": (fifo_low, fifo_high), "bank_column": bank_x, "channels": channels}
+    return {"fifo": (fifo_low, fifo_high), "bank_column": bank_x, "channels": channels, "banks": bank_count}
 
 
 # Report how full each channel is, to judge its width
@@ -549,16 +549,16 @@ def check_scan(design, cells, spares):
 
 
 # Read the spare groups and the cells of each from the spare script
-def read_spares(path):
+def read_spares(path, banks):
     text = open(path).read()
     blocks = {}
-    for name in ("spare_groups", "spare_kinds"):
+    for name in (f"spare_groups_{banks}", "spare_kinds"):
         match = re.search(r"^set %s \{(.*?)^\}" % name, text, re.M | re.S)
         if not match:
             fail(f"no list {name} in {path}")
             return None
         blocks[name] = match.group(1).split()
-    groups = blocks["spare_groups"]
+    groups = blocks[f"spare_groups_{banks}"]
     kinds = blocks["spare_kinds"]
     if len(groups) % 5 or len(kinds) % 3 or not groups or not kinds:
         fail(f"the spare lists in {path} do not read as groups of five and kinds of three words")
@@ -708,7 +708,7 @@ if macros:
     report_channels(placed, cells, macros["channels"])
     check_pins(placed, macros)
 spare_start = arguments.spares_start or os.path.join(os.path.dirname(arguments.placed), "place_global.def")
-plan = read_spares(arguments.spares)
+plan = read_spares(arguments.spares, macros["banks"]) if macros else None
 spare_names = set()
 if plan:
     if os.path.exists(spare_start):

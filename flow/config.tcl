@@ -58,13 +58,21 @@ set tie_high_master sg13g2_tiehi
 set start_utilization 0.53
 set aspect_ratio 1.6
 
-# Outline and channels frozen with release 1.0
+# Outline and channels frozen at each bank count's netlist freeze
 # The floorplan derives them from the synthesized cell areas, which move with every netlist. The
-# outline, macro placement, pins and clock roots stay as release 1.0 drew them, so these sizes stand.
-set frozen_floorplan {
-    core_width 1570.56 core_height 2513.70
-    bank_channel 180.38 pool_channel 267.32 fifo_channel 81.38
+# outline, macro placement, pins and clock roots stay as first drawn (three banks with release 1.0,
+# four with release 2.0), so these sizes stand. A bank count without an entry takes the derived sizes.
+set frozen_floorplans {
+    3 {
+        core_width 1570.56 core_height 2513.70
+        bank_channel 180.38 pool_channel 267.32 fifo_channel 81.38
+    }
+    4 {
+        core_width 1720.80 core_height 2755.62
+        bank_channel 180.38 pool_channel 331.58 fifo_channel 81.38
+    }
 }
+set frozen_floorplan [expr {[dict exists $frozen_floorplans $bank_count] ? [dict get $frozen_floorplans $bank_count] : {}}]
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_name CoreSite
@@ -85,11 +93,11 @@ set mouth_depth 20.0
 set mouth_density 50
 
 # Bank layouts by bank count: banks south of the band, and the west spine's share of the spine width
-# With three banks the spines are only 181 um wide in all, and the east spine carries about three
-# times the west spine's north-south wires (157 against 50 for each bank), so it takes 70% of them.
+# The east spine carries about three times the west spine's north-south wires (157 against 50 for
+# each bank), so it takes 70% of the width at both counts.
 set bank_layouts {
     3 {south 1 west_share 0.30}
-    4 {south 2 west_share 0.667}
+    4 {south 2 west_share 0.30}
 }
 
 # Pins

@@ -57,8 +57,12 @@ puts [format "floorplan: derived core %.2f x %.2f um, %.3f mm2, height %.3f x wi
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Keep the frozen outline, and report how this netlist alone would size it
-set core_width [dict get $frozen_floorplan core_width]
-set core_height [dict get $frozen_floorplan core_height]
+if {[dict exists $frozen_floorplan core_width]} {
+    set core_width [dict get $frozen_floorplan core_width]
+    set core_height [dict get $frozen_floorplan core_height]
+} else {
+    puts "floorplan: no outline frozen for BANK_COUNT = $bank_count, the derived one stands"
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: frozen core %.2f x %.2f um, die %.2f x %.2f um, %.4f mm2, utilization %.1f%% at start" \

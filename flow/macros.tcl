@@ -163,7 +163,9 @@ puts [format "macros: derived bank channel %.2f um, pool channel %.2f um, FIFO c
 
 # Keep the channels of the frozen floorplan
 foreach name {bank_channel pool_channel fifo_channel} {
-    set $name [dict get $frozen_floorplan $name]
+    if {[dict exists $frozen_floorplan $name]} {
+        set $name [dict get $frozen_floorplan $name]
+    }
 }
 set bank_pitch [expr {2 * $bank_height + $bank_channel}]
 set north_count [expr {$bank_count - $south_count}]

@@ -1,9 +1,9 @@
 # Spare cells
 
-# Spare groups: name, band, centre as a share of the band's width and height, clock of the flops
+# Spare groups by bank count: name, band, centre as a share of the band's width and height, clock of the flops
 # A band gets one group for about 2,100 cells that it held when placed without spares, and at least one,
 # so that its spare logic comes to about 1% of its cells.
-set spare_groups {
+set spare_groups_3 {
     band0     band          0.17 0.25 core_clk
     band1     band          0.50 0.25 core_clk
     band2     band          0.83 0.25 core_clk
@@ -24,6 +24,30 @@ set spare_groups {
     north2    pool_north    0.74 0.10 core_clk
     fiforead  fifo_channel  0.75 0.50 rpt_clk
 }
+set spare_groups_4 {
+    band0     band          0.17 0.50 core_clk
+    band1     band          0.50 0.50 core_clk
+    band2     band          0.83 0.50 core_clk
+    chan0a    channel0      0.30 0.50 core_clk
+    chan0b    channel0      0.70 0.50 core_clk
+    chan1a    channel1      0.30 0.50 core_clk
+    chan1b    channel1      0.70 0.50 core_clk
+    chan2a    channel2      0.30 0.50 core_clk
+    chan2b    channel2      0.70 0.50 core_clk
+    chan3a    channel3      0.30 0.50 core_clk
+    chan3b    channel3      0.70 0.50 core_clk
+    west      west_spine    0.50 0.20 core_clk
+    eastpool  east_pool     0.50 0.50 core_clk
+    eastfifo  east_fifo     0.50 0.50 core_clk
+    pool0     pool_channel  0.30 0.50 core_clk
+    pool1     pool_channel  0.70 0.50 core_clk
+    north0    pool_north    0.60 0.10 core_clk
+    fiforead  fifo_channel  0.75 0.50 rpt_clk
+}
+if {![info exists spare_groups_$bank_count]} {
+    error "spares: no spare groups are drawn for BANK_COUNT = $bank_count"
+}
+set spare_groups [set spare_groups_$bank_count]
 
 # Cells of every group: kind, master, count
 # The kit has no flop without reset. A spare flop keeps RESET_B on its tie-high where it stands in for one.

@@ -1,0 +1,36 @@
+# Four-bank derivative
+
+B4_BUILD = $(BUILD)/b4
+B4_CONFIG = signoff/zaffre_rda_b4.toml
+B4_MAKE = $(MAKE) --no-print-directory BUILD=$(B4_BUILD) BANK_COUNT=4 SIGNOFF_CONFIG=$(B4_CONFIG) \
+          XCHECK_RTL="+define+ZAFFRE_RDA_BANK_COUNT=4 $(sort $(wildcard rtl/*.v))"
+
+.PHONY: function-b4 signoff-b4 checks-b4 views-b4 release-b4
+
+# Any target of the flow on the derivative, into $(B4_BUILD): make b4-place, b4-route, b4-gds
+b4-%:
+	$(B4_MAKE) $*
+
+# Sign-off groups that need only the sources
+function-b4:
+	signoff run $(B4_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/b4_function
+
+# Everything of the derivative to GDS, its whole sign-off, the project's own checks and its views
+signoff-b4:
+	$(B4_MAKE) synth place route gds clock-report
+	signoff run $(B4_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/b4
+	$(MAKE) --no-print-directory checks-b4 views-b4
+
+# The project's own checks on the derivative's netlists and routed layout
+checks-b4:
+	$(B4_MAKE) check-floorplan lane-registers scan-sim xcheck xcheck-netlist
+	$(LANE_CHECK) $(B4_BUILD)/layout/final.def
+	$(MAKE) --no-print-directory bench-b4 latency-b4
+
+# Hand-off views of the routed derivative, held to its sign-off
+views-b4:
+	$(B4_MAKE) handoff HANDOFF_DIR=$(BUILD)/handoff/b4 HANDOFF_SIGNOFF=$(BUILD)/signoff/b4
+
+# Release bars of the derivative
+release-b4:
+	signoff run $(B4_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_b4
