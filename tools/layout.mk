@@ -10,7 +10,7 @@ LAYPNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
 
-.PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report congestion spare-tracks
+.PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report congestion spare-tracks timing-classes
 
 # Run one stage of flow/ with its log in the layout folder
 define layout_stage
@@ -113,3 +113,13 @@ congestion: $(LAYOUT_DIR)/final.odb flow/congestion.tcl flow/congestion_picture.
 spare-tracks: $(LAYOUT_DIR)/final.odb flow/spare_tracks.tcl flow/tracks.tcl
 	$(call layout_stage,spare_tracks)
 	@cat $(LAYOUT_DIR)/reports/spare_tracks.txt
+
+# Setup endpoints by class at the placed stage, or at the routed one with its extraction
+CLASS_STAGE ?= place_detail
+timing-classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb flow/timing_classes.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@$(LAYOUT_ENV) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(if $(filter final,$(CLASS_STAGE)),$(LAYOUT_DIR)/final.spef) \
+	    $(LAYPNR) flow/timing_classes.tcl > $(LAYOUT_DIR)/logs/timing_classes_$(CLASS_STAGE).log 2>&1 || \
+	    { tail -n 20 $(LAYOUT_DIR)/logs/timing_classes_$(CLASS_STAGE).log; echo "layout: timing classes failed"; exit 1; }
+	@grep -h "^timing_classes:" $(LAYOUT_DIR)/logs/timing_classes_$(CLASS_STAGE).log
+	@cat $(LAYOUT_DIR)/reports/$(CLASS_STAGE)_classes.txt
