@@ -13,15 +13,15 @@ CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 BLOCK_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 CHIP_LAYERS = ("TopMetal2",)
 MODES = ("func", "shift")
-# The views, timed one corner a session with that corner's SPEF, must not read a worst slack better than
-# sign-off's by more than the first figure, nor worse by more than the second. The flow extracts the
-# layout with sign-off's extractor, so the parasitics are equal, and only the timer and the reference
-# register that sign-off picks for the port delays are left to differ. On the release 1.2 layouts that
-# moved a worst slack by at most 0.010 ns at 8.70 ns and 8.33 ns, and by 0.024 ns at 8.00 ns (fast corner,
-# lane inputs). A view that reads better hides a miss, and the router's own extraction of release 1.1
-# read 0.094 ns worse.
-TOLERANCE_NS = 0.03
-PESSIMISM_NS = 0.03
+# The views, timed one corner a session with that corner's SPEF and SDC, must not read a worst slack better
+# than sign-off's by more than the first figure, nor worse by more than the second. The parasitics are
+# sign-off's own extraction, and each corner's SDC counts the port budgets from a register at that corner's
+# mean clock arrival, as sign-off does. Only the timer is left to differ, and with it which of the dozens
+# of registers within a picosecond of the mean is picked. On the release 1.2 layouts at 8.70, 8.33 and
+# 8.00 ns the views then read at most 0.0006 ns better and 0.0013 ns worse. With the slow corner's register
+# at every corner, the 8.00 ns views read fast setup 0.024 ns better and fast hold 0.021 ns worse.
+TOLERANCE_NS = 0.003
+PESSIMISM_NS = 0.003
 
 misses = []
 
@@ -243,17 +243,25 @@ def check_straps(name, lef_pins, def_pins, core_rows):
     print(f"check_handoff: {name}: {straps} TopMetal1 supply straps against the core's {south} to {north} um")
 
 
-# Find the clocks in each mode's constraints
+# Name the constraints of a mode at a corner, the slow corner's without the corner
+def sdc_name(mode, corner):
+    return f"{DESIGN}_{mode}.sdc" if corner == CORNERS[0] else f"{DESIGN}_{mode}_{corner}.sdc"
+
+
+# Find the clocks in each mode's constraints at each corner
 def check_constraints(folder, signals, clocks, core_period):
-    for mode in ("func", "shift"):
-        sdc_path = folder / f"{DESIGN}_{mode}.sdc"
+    for mode, corner in ((mode, corner) for mode in MODES for corner in CORNERS):
+        sdc_path = folder / sdc_name(mode, corner)
         sdc = read_text(sdc_path)
         created = re.findall(r"^create_clock .*?-period ([\d.]+) \[get_ports \{?(\w+)\}?\]", sdc, re.M)
         if not created:
             raise ValueError(f"{sdc_path} creates no clock")
         if re.search(r"\s-library\s", sdc):
             miss(f"{sdc_path.name}: names a library, so a session of another corner cannot read it")
-        print(f"check_handoff: {sdc_path.name}: " + ", ".join(f"{port} {period} ns" for period, port in created))
+        references = sorted({braced or plain for braced, plain in
+                             re.findall(r"-reference_pin \[get_pins (?:\{([^}]+)\}|([^\s\]]+))\]", sdc)})
+        print(f"check_handoff: {sdc_path.name}: " + ", ".join(f"{port} {period} ns" for period, port in created)
+              + f", port budgets from {', '.join(references) or 'no register'}")
         periods = {port: float(period) for period, port in created}
         if mode == "func" and periods.get("core_clk") != core_period:
             miss(f"{sdc_path.name}: core_clk period {periods.get('core_clk')} ns, not the revision's {core_period} ns")
@@ -344,6 +352,9 @@ def read_slacks(path, mode, corner):
         if not re.fullmatch(r"-?\d+\.\d+", value.strip()):
             raise ValueError(f"{path}: cannot read the {check} slack '{value.strip()}'")
         slacks[check] = float(value)
+    if fields.get("constraints", "").strip() != sdc_name(mode, corner):
+        raise ValueError(f"{path} was timed with constraints '{fields.get('constraints', '').strip()}', "
+                         f"not {sdc_name(mode, corner)}")
     return slacks, fields.get("parasitics", "").strip()
 
 
@@ -381,8 +392,8 @@ def check_timing(folder, signoff_dir, def_file, core_period):
                 if isinstance(theirs, bool) or not isinstance(theirs, (int, float)):
                     miss(f"{report_path.name}: no figure {key}")
                     continue
-                line = (f"{mode} {corner} {check}: views {own:+.3f} ns with {parasitics}, "
-                        f"sign-off {theirs:+.3f} ns, difference {own - theirs:+.3f} ns")
+                line = (f"{mode} {corner} {check}: views {own:+.4f} ns with {parasitics}, "
+                        f"sign-off {theirs:+.4f} ns, difference {own - theirs:+.4f} ns")
                 if own - theirs > TOLERANCE_NS:
                     miss(f"{line}, better by over {TOLERANCE_NS:.3f}")
                 elif theirs - own > PESSIMISM_NS:

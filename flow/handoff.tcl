@@ -20,6 +20,16 @@ proc handoff_spef {corner} {
     return [file join $::handoff_dir ${::design}_[lindex [dict get $::corner_views $corner] 0].spef]
 }
 
+# Name the hand-off constraints of a mode at a corner
+# The slow corner's keep the mode's plain name, which the integration tables read.
+proc handoff_sdc {mode corner} {
+    set name ${::design}_$mode
+    if {$corner ne "slow"} {
+        append name _[lindex [dict get $::corner_views $corner] 0]
+    }
+    return [file join $::handoff_dir $name.sdc]
+}
+
 # Report a written view and its size
 proc report_written {path} {
     puts [format "handoff: wrote %s (%.1f MB)" $path [expr {[file size $path] / 1e6}]]
@@ -72,25 +82,36 @@ if {$session eq "physical"} {
     exit
 }
 
-# Write the constraints of one mode as sign-off reads them
-if {[regexp {^sdc-(func|shift)$} $session -> mode]} {
-    # Load the slow corner alone
-    # With two corners loaded the driver lines name the slow library, and a session of another corner
-    # cannot read the file.
+# Write the constraints of one mode at one corner as sign-off reads them
+if {[regexp {^sdc-(func|shift)-(slow|typical|fast)$} $session -> mode corner]} {
+    # Load the corner alone, with its own parasitics
+    # Each corner gets a file of its own, because sign-off counts the port budgets from a register
+    # at the mean clock arrival of the corner that it times. Registers at the slow corner's mean sit
+    # up to 0.027 ns off the fast corner's. With two corners loaded the driver lines would also name
+    # one corner's library, which a session of another corner cannot read.
+    lassign [dict get $corner_views $corner] suffix libs
     set_thread_count $thread_count
-    read_libraries
+    foreach lib $libs {
+        read_liberty $lib
+    }
     read_db [file join $layout_dir final.odb]
-    read_spef [handoff_spef slow]
+    read_spef [handoff_spef $corner]
 
     # Read the constraints on the built tree
-    # The slow corner's parasitics are read first, so that each port budget refers to a register near
-    # the mean clock arrival at the slow corner.
     set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 
-    set sdc [file join $handoff_dir ${design}_$mode.sdc]
+    # Report the register that each clock's budgets count from
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set reference [lindex [at_mean_arrival $name] 3]
+        puts [format "handoff: %s mode, %s, %s budgets from %s, mean arrival %.4f ns" \
+            $mode $suffix $name [get_full_name $reference] [mean_clock_arrival $name]]
+    }
+
+    set sdc [handoff_sdc $mode $corner]
     write_sdc $sdc
     report_written $sdc
     exit
@@ -108,7 +129,7 @@ if {[regexp {^timing-(func|shift)-(slow|typical|fast)$} $session -> mode corner]
     link_design $design
 
     # Read the mode's constraints, then the corner's parasitics, so that the port loads count
-    read_sdc [file join $handoff_dir ${design}_$mode.sdc]
+    read_sdc [handoff_sdc $mode $corner]
     read_spef [handoff_spef $corner]
 
     # Write the worst slacks
@@ -119,9 +140,10 @@ if {[regexp {^timing-(func|shift)-(slow|typical|fast)$} $session -> mode corner]
     set figures [file join $timing_dir ${mode}_$suffix.txt]
     set report [open $figures w]
     puts $report "mode $mode\ncorner $suffix\nparasitics [file tail [handoff_spef $corner]]"
+    puts $report "constraints [file tail [handoff_sdc $mode $corner]]"
     puts $report "setup_slack_ns $setup\nhold_slack_ns $hold"
     close $report
-    puts "handoff: $mode mode, $suffix, [file tail [handoff_spef $corner]]: setup $setup ns, hold $hold ns"
+    puts "handoff: $mode mode, $suffix, [file tail [handoff_sdc $mode $corner]], [file tail [handoff_spef $corner]]: setup $setup ns, hold $hold ns"
 
     # Write the worst paths beside them
     set paths [file join $timing_dir ${mode}_${suffix}_paths.rpt]
