@@ -6,7 +6,8 @@ HANDOFF_DIR ?= $(BUILD)/handoff/base
 HANDOFF_THREADS ?= 4
 HANDOFF_SDC ?= constraints/zaffre_rda.sdc
 CORE_PERIOD ?=
-HANDOFF_SESSIONS = physical sdc-func sdc-shift liberty-slow liberty-typical liberty-fast
+HANDOFF_SESSIONS = physical sdc-func-slow sdc-func-typical sdc-func-fast sdc-shift-slow sdc-shift-typical sdc-shift-fast \
+    liberty-slow liberty-typical liberty-fast
 HANDOFF_TIMING = timing-func-slow timing-func-typical timing-func-fast timing-shift-slow timing-shift-typical timing-shift-fast
 HANDOFF_SIGNOFF ?= $(if $(filter $(BUILD)/layout,$(HANDOFF_LAYOUT)),$(BUILD)/signoff/full)
 HANDOFF_INPUTS = final.odb final.def final.spef final.gds
