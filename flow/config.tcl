@@ -92,12 +92,15 @@ set band_min 100.0
 set mouth_depth 20.0
 set mouth_density 50
 
-# Bank layouts by bank count: banks south of the band, and the west spine's share of the spine width
+# Bank layouts by bank count: banks south of the band, the west spine's share of the spine width,
+# and the most that the placer may fill of the west spine beside the bank pairs, in percent
 # The east spine carries about three times the west spine's north-south wires (157 against 50 for
-# each bank), so it takes 70% of the width at both counts.
+# each bank), so it takes 70% of the width at both counts. At four banks the band is too short for
+# the lane and configuration logic, which then packs the strip beside the pairs next to it and
+# overflows it north to south, so that strip is held to 30%.
 set bank_layouts {
-    3 {south 1 west_share 0.30}
-    4 {south 2 west_share 0.30}
+    3 {south 1 west_share 0.30 west_density 100}
+    4 {south 2 west_share 0.30 west_density 30}
 }
 
 # Pins

@@ -12,6 +12,7 @@ if {![dict exists $bank_layouts $bank_count]} {
 }
 set south_count [dict get $bank_layouts $bank_count south]
 set west_spine_share [dict get $bank_layouts $bank_count west_share]
+set west_spine_density [dict get $bank_layouts $bank_count west_density]
 set banks {}
 for {set bank 0} {$bank < $bank_count} {incr bank} {
     lappend banks $bank
@@ -284,5 +285,17 @@ foreach bank $banks {
 }
 open_mouths $pool_x [expr {$pool_x + $bank_width}] [expr {$pool_y + $bank_height}] [expr {$pool_y + $bank_height + $pool_channel}]
 open_mouths $east_x [expr {$east_x + $fifo_width}] [expr {$fifo_y + $fifo_height}] [expr {$fifo_y + $fifo_height + $fifo_channel}]
+
+# Thin out the west spine beside each bank pair
+if {$west_spine_density < 100} {
+    foreach bank $banks {
+        set lower [[dict get $bank_macros $bank lo] getBBox]
+        set upper [[dict get $bank_macros $bank hi] getBBox]
+        set blockage [odb::dbBlockage_create $block [$core xMin] [$lower yMin] \
+            [ord::microns_to_dbu [expr {$bank_x - $macro_halo}]] [$upper yMax]]
+        $blockage setMaxDensity $west_spine_density
+    }
+    puts "macros: west spine beside the bank pairs held to $west_spine_density% of its rows"
+}
 
 save_stage macros
