@@ -15,13 +15,13 @@ CHIP_LAYERS = ("TopMetal2",)
 MODES = ("func", "shift")
 # The views, timed one corner a session with that corner's SPEF and SDC, must not read a worst slack better
 # than sign-off's by more than the first figure, nor worse by more than the second. The parasitics are
-# sign-off's own extraction, and each corner's SDC counts the port budgets from a register at that corner's
-# mean clock arrival, as sign-off does. Only the timer is left to differ, and with it which of the dozens
-# of registers within a picosecond of the mean is picked. On the release 1.2 layouts at 8.70, 8.33 and
-# 8.00 ns the views then read at most 0.0006 ns better and 0.0013 ns worse. With the slow corner's register
-# at every corner, the 8.00 ns views read fast setup 0.024 ns better and fast hold 0.021 ns worse.
-TOLERANCE_NS = 0.003
-PESSIMISM_NS = 0.003
+# sign-off's own extraction, and each corner's SDC is written and timed in OpenROAD, which picks the same
+# reference register at each corner's mean clock arrival as sign-off. On the release 1.2 layouts at 8.70
+# and 8.00 ns and on the four-bank layout the views then read every worst slack as sign-off does, to 0.1 ps.
+# With the router writing and timing them, they read up to 0.028 ns worse, and with the slow corner's
+# register at every corner the 8.00 ns views read fast setup 0.024 ns better and fast hold 0.021 ns worse.
+TOLERANCE_NS = 0.001
+PESSIMISM_NS = 0.001
 
 misses = []
 

@@ -30,6 +30,15 @@ proc handoff_sdc {mode corner} {
     return [file join $::handoff_dir $name.sdc]
 }
 
+# Read the technology, cell and SRAM abstracts, for the sessions that run in OpenROAD
+proc read_lefs {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach master $::macro_masters {
+        read_lef $::kit/sg13g2_sram/lef/$master.lef
+    }
+}
+
 # Report a written view and its size
 proc report_written {path} {
     puts [format "handoff: wrote %s (%.1f MB)" $path [expr {[file size $path] / 1e6}]]
@@ -84,17 +93,21 @@ if {$session eq "physical"} {
 
 # Write the constraints of one mode at one corner as sign-off reads them
 if {[regexp {^sdc-(func|shift)-(slow|typical|fast)$} $session -> mode corner]} {
-    # Load the corner alone, with its own parasitics
+    # Load the corner alone, with its own parasitics, from the routed DEF
     # Each corner gets a file of its own, because sign-off counts the port budgets from a register
     # at the mean clock arrival of the corner that it times. Registers at the slow corner's mean sit
     # up to 0.027 ns off the fast corner's. With two corners loaded the driver lines would also name
     # one corner's library, which a session of another corner cannot read.
+    # This session runs in OpenROAD, as sign-off's timing does. The arrival helper has another reading
+    # for the router, built from its public commands, which counted 19 more registers and on the
+    # four-bank layout picked a typical-corner register whose arrival is 0.013 ns off sign-off's.
     lassign [dict get $corner_views $corner] suffix libs
     set_thread_count $thread_count
+    read_lefs
     foreach lib $libs {
         read_liberty $lib
     }
-    read_db [file join $layout_dir final.odb]
+    read_def [file join $layout_dir final.def]
     read_spef [handoff_spef $corner]
 
     # Read the constraints on the built tree
@@ -120,8 +133,12 @@ if {[regexp {^sdc-(func|shift)-(slow|typical|fast)$} $session -> mode corner]} {
 # Time the hand-off netlist at one corner in one mode
 if {[regexp {^timing-(func|shift)-(slow|typical|fast)$} $session -> mode corner]} {
     # Load the corner's libraries alone, as for its view
+    # This session runs in OpenROAD, as an integrator's timing would. The router's timer read the
+    # four-bank block's lane ready output 0.028 ns worse at the fast corner than OpenROAD and sign-off,
+    # on the same views, constraints and parasitics.
     lassign [dict get $corner_views $corner] suffix libs
     set_thread_count $thread_count
+    read_lefs
     foreach lib $libs {
         read_liberty $lib
     }

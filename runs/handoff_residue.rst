@@ -89,29 +89,65 @@ previous script's constraint and timing sessions.
 In shift mode the setup differences were within 0.0001 ns before and after,
 and the hold differences equal those of func mode.
 
-What is left
-------------
+What was left, and the second fix
+---------------------------------
 
-The views now read at most 0.0006 ns better and 0.0013 ns worse than
-sign-off. Two effects remain. The hand-off sessions still pick another of
-the registers within a picosecond of the mean than sign-off does (at the fast
-corner ``u_pool.table_bucket[0][7]`` against
-``u_config.gen_origin[0].origin[13]``, 0.5 ps apart). Their reading of the
-arrival helper counts 8,103 registers, while an OpenROAD session with the
-same helper on sign-off's database of the 125 MHz layout counts 8,084 and
-picks sign-off's registers at the slow and fast corners. The timers also differ slightly: the worst slow
-setup path (``u_report_mux.queue_count[3][0]`` to
-``u_report_mux.fifo_wr_data[33]``) arrives at 9.1571 ns in the views and at
-9.1557 ns in sign-off.
+After the first fix the views read at most 0.0006 ns better and 0.0013 ns
+worse than sign-off on the release 1.2 layouts. The hand-off sessions still
+picked another of the registers within a picosecond of the mean than sign-off
+did (at the fast corner of the 125 MHz layout ``u_pool.table_bucket[0][7]``
+against ``u_config.gen_origin[0].origin[13]``, 0.5 ps apart). The arrival
+helper that the SDC sources has two readings: sign-off's, in OpenROAD, and
+one built from the public commands of the router, which counted 8,103
+registers where OpenROAD counts 8,084 on the same layout.
 
-``flow/check_handoff.py`` now allows 0.003 ns either way, over twice the
-largest difference left and an eighth of the error that was fixed.
+On the four-bank layout the difference grew. The router's SDC session picked
+``u_pool.gen_queue[3].item[0][44]`` at the typical corner, where sign-off
+picked ``u_pool.gen_queue[0].item[2][5]``, and the views read typical setup
+0.013 ns worse. With the SDC written in OpenROAD the registers equalled
+sign-off's at every corner, but the router's timer then read the lane ready
+output ``det0_ready`` at +2.2003 ns at the fast corner, 0.028 ns worse than
+OpenROAD's +2.2279 ns on the same views, constraints and parasitics, which is
+sign-off's figure. The difference lies in the required time at the output
+(3.5963 against 3.66 ns), that is in how the router's timer takes the
+reference pin's clock path.
+
+The constraint sessions and the timing sessions of ``check-handoff`` now run
+in OpenROAD and read the routed DEF with the LEFs that sign-off reads. The
+physical and Liberty sessions stay in the router, which reads its own
+database.
+
+.. table:: Worst slacks of the views less sign-off's, both fixes, ns
+
+   =============  ===========  ===========  ===========  ===========  ===========  ===========
+   layout         slow setup   slow hold    typ. setup   typ. hold    fast setup   fast hold
+   =============  ===========  ===========  ===========  ===========  ===========  ===========
+   115 MHz        -0.0000      -0.0000      +0.0000      +0.0000      -0.0000      +0.0000
+   125 MHz        +0.0000      -0.0000      +0.0000      +0.0000      -0.0000      +0.0000
+   four banks     -0.0000      -0.0000      -0.0000      +0.0000      -0.0000      +0.0000
+   =============  ===========  ===========  ===========  ===========  ===========  ===========
+
+Shift mode agrees to 0.1 ps as well. The 115 and 125 MHz figures compare the
+views of this build with the sign-off timing runs above, on DEFs equal to
+those of release 1.2. The four-bank figures compare them with the whole
+sign-off run of the four-bank layout that wrote its rows of
+``runs/signoff.csv`` (run ``route_b4``). Before the second fix that layout's
+views read typical setup -0.0130 ns with the router's constraints, and fast
+setup -0.0276 ns with OpenROAD's constraints timed by the router.
+
+``flow/check_handoff.py`` now allows 0.001 ns either way.
 
 Failing inputs
 --------------
 
-``make check-handoff`` on copies of the fixed 125 MHz views failed as
-expected:
+``make check-handoff`` on a copy of the four-bank views, with every lane
+input's late delay raised from 5.655 to 5.657 ns in the fast func SDC,
+reported 1 miss at the tolerance of 0.001 ns::
+
+   check_handoff: MISS func fast_1p32V_m40C setup: views +2.2259 ns with zaffre_rda_fast_1p32V_m40C.spef, sign-off +2.2279 ns, difference -0.0020 ns, worse by over 0.001
+
+At the first fix's tolerance of 0.003 ns, ``make check-handoff`` on copies of
+the fixed 125 MHz views failed as expected:
 
 * With the typical and fast SDCs replaced by the slow one, as before the fix,
   it reported 6 misses::
@@ -137,4 +173,5 @@ What was not checked
   constraints themselves, and this change leaves them as they were. The
   integration tables rebuilt from the new base views equal those of release
   1.2. They were not compared with sign-off.
-* No whole sign-off run was made on these layouts.
+* No whole sign-off run was made on the 115 and 125 MHz layouts of this
+  record.
