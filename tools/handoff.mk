@@ -15,6 +15,8 @@ HANDOFF_INPUTS = final.odb final.def final.spef final.gds
 .PHONY: handoff check-handoff
 
 # Write every view in a session of its own, then check them against the routed DEF.
+# The constraints are written by OpenROAD, whose clock-arrival reading is sign-off's, and the
+# check times the views in OpenROAD too.
 # The routed layout is read as it stands and never rebuilt from here, so it is no prerequisite.
 handoff:
 	@for file in $(HANDOFF_INPUTS); do \
@@ -27,10 +29,11 @@ handoff:
 	@echo "handoff: views of $(HANDOFF_LAYOUT) into $(HANDOFF_DIR), core period $(or $(CORE_PERIOD),8.70) ns"
 	@for session in $(HANDOFF_SESSIONS); do \
 	    log=$(HANDOFF_DIR)/logs/$$session.log; start=$$(date +%s); \
-	    echo "handoff: $$session, log in $$log"; \
+	    case $$session in sdc-*) tool="openroad -no_init";; *) tool=laypnr;; esac; \
+	    echo "handoff: $$session in $${tool%% *}, log in $$log"; \
 	    LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION=$$session SDC=$(HANDOFF_SDC) \
 	    CORE_PERIOD=$(CORE_PERIOD) THREADS=$(HANDOFF_THREADS) \
-	        laypnr -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $$log 2>&1 || \
+	        $$tool -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $$log 2>&1 || \
 	        { tail -n 20 $$log; echo "handoff: $$session failed"; exit 1; }; \
 	    grep -h "^handoff:" $$log; \
 	    echo "handoff: $$session done in $$(( $$(date +%s) - start )) s"; \
@@ -46,7 +49,7 @@ check-handoff:
 	@for session in $(HANDOFF_TIMING); do \
 	    log=$(HANDOFF_DIR)/logs/$$session.log; \
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION=$$session THREADS=$(HANDOFF_THREADS) \
-	        laypnr -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $$log 2>&1 || \
+	        openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $$log 2>&1 || \
 	        { tail -n 20 $$log; echo "check-handoff: $$session failed, log in $$log"; }; \
 	    grep -h "^handoff: .* mode, " $$log || true; \
 	done
