@@ -36,6 +36,10 @@ class TableError(Exception):
     pass
 
 
+# Arcs whose load lies below their table's first index: (where, first index in pF)
+EXTRAPOLATED = []
+
+
 def say(text):
     print(f"integration_tables: {text}", flush=True)
 
@@ -162,9 +166,13 @@ def table_value(table, templates, where):
         raise TableError(f"{where}: template {template_name} has three axes")
 
     # Weigh the two index points around the target of each axis
+    # A load below the first index is extrapolated from the first two points, as a timer does, and noted.
     weights = []
     for variable, points, target in axes:
-        if not points[0] - 1e-9 <= target <= points[-1] + 1e-9:
+        below = variable == "total_output_net_capacitance" and len(points) > 1 and target < points[0] - 1e-9
+        if below:
+            EXTRAPOLATED.append((where, points[0]))
+        elif not points[0] - 1e-9 <= target <= points[-1] + 1e-9:
             raise TableError(f"{where}: {variable} {target} lies outside {points[0]} to {points[-1]}")
         if len(points) == 1:
             weights.append([(0, 1.0)])
@@ -519,6 +527,14 @@ def main():
                            f"``flow/integration_tables.py`` from the views of run ``{args.run}`` at a core "
                            f"period of {args.core_period:.2f} ns)",
                            ["interface", "clock", "outside the block", "slow corner", "fast corner"], port_rows)
+    if EXTRAPOLATED:
+        pins = sorted({re.search(r"pin (\S+)", where).group(1) for where, first in EXTRAPOLATED if "pin " in where})
+        lowest = max(first for where, first in EXTRAPOLATED)
+        say(f"{len(EXTRAPOLATED)} arcs extrapolated below their first load index, on {', '.join(pins)}")
+        port_block += [""] + textwrap.wrap(
+            f"The views' load tables of {', '.join(f'``{pin}``' for pin in pins)} start above the "
+            f"{OUTPUT_LOAD_PF * 1000:.0f} fF load (at up to {lowest * 1000:.1f} fF), so their figures are "
+            f"extrapolated linearly from the first two points of each table, as a timer does.", 78)
     lines = read_text(args.document).split("\n")
     lines = replace_block(lines, f"clock latency{variant}", latency_block, args.document)
     lines = replace_block(lines, f"port budgets{variant}", port_block, args.document)
