@@ -23,6 +23,7 @@ help:
 	@echo "make views      hand-off views of the base and both revisions into $(BUILD)/handoff"
 	@echo "make b4-TARGET  any flow target on the four-bank derivative, into $(BUILD)/b4 (b4-synth, b4-place, b4-route, b4-gds)"
 	@echo "make signoff-b4 the derivative to GDS, its sign-off, own checks and views; function-b4, checks-b4, views-b4, release-b4"
+	@echo "make bench-b4   the testbench runs at four banks; latency-b4 and latency-b4-fault the write-latency check"
 	@echo "make integration-tables RUN=NAME  latency and port tables of doc/integration.rst from HANDOFF_DIR"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
@@ -45,16 +46,18 @@ include mk/model.mk
 -include mk/b4.mk
 -include tools/xcheck.mk
 
-# Testbench in Verilator, one run for each entry of design.json
+# Testbench in Verilator, one run for each entry of the design file, with its defines
 BENCH_DIR = $(BUILD)/bench
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_DESIGN ?= design.json
+BENCH_DEFINES ?=
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 BENCH_SOURCES = $(shell grep -v '^+' tb/bench.f)
 
 bench-build: $(BENCH_DIR)/obj/Vzaffre_rda_tb
 
 $(BENCH_DIR)/obj/Vzaffre_rda_tb: $(wildcard rtl/*.v) $(wildcard tb/*.sv) tb/bench.f
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(BENCH_DEFINES) \
 	    -f tb/bench.f --top-module zaffre_rda_tb -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -75,7 +78,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Everything that CI runs, each step reported, with a count at the end
-CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault
+CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault bench-b4 latency-b4
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \

@@ -2,10 +2,11 @@
 
 B4_BUILD = $(BUILD)/b4
 B4_CONFIG = signoff/zaffre_rda_b4.toml
+B4_DEFINES = +define+ZAFFRE_RDA_BANK_COUNT=4
 B4_MAKE = $(MAKE) --no-print-directory BUILD=$(B4_BUILD) BANK_COUNT=4 SIGNOFF_CONFIG=$(B4_CONFIG) \
-          XCHECK_RTL="+define+ZAFFRE_RDA_BANK_COUNT=4 $(sort $(wildcard rtl/*.v))"
+          XCHECK_RTL="$(B4_DEFINES) $(sort $(wildcard rtl/*.v))"
 
-.PHONY: function-b4 signoff-b4 checks-b4 views-b4 release-b4
+.PHONY: function-b4 signoff-b4 checks-b4 views-b4 release-b4 bench-b4 latency-b4 latency-b4-fault
 
 # Any target of the flow on the derivative, into $(B4_BUILD): make b4-place, b4-route, b4-gds
 b4-%:
@@ -25,7 +26,15 @@ signoff-b4:
 checks-b4:
 	$(B4_MAKE) check-floorplan lane-registers scan-sim xcheck xcheck-netlist
 	$(LANE_CHECK) $(B4_BUILD)/layout/final.def
-	$(MAKE) --no-print-directory bench-b4 latency-b4
+	$(MAKE) --no-print-directory bench-b4 latency-b4 latency-b4-fault
+
+# The testbench runs of the derivative's design file, with four banks in the design, model and bench
+bench-b4:
+	$(B4_MAKE) bench BENCH_DESIGN=designs/zaffre_rda_b4.json BENCH_DEFINES=$(B4_DEFINES)
+
+# Write latency and its extra-stage fault at four banks
+latency-b4 latency-b4-fault: latency-b4%: 
+	$(MAKE) --no-print-directory latency$* LATENCY_BUILD=$(B4_BUILD)/latency LATENCY_DEFINES=$(B4_DEFINES)
 
 # Hand-off views of the routed derivative, held to its sign-off
 views-b4:

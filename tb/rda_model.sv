@@ -1,8 +1,12 @@
 // Zaffre-RDA reference model
 
+`ifndef ZAFFRE_RDA_BANK_COUNT
+`define ZAFFRE_RDA_BANK_COUNT 3
+`endif
+
 package rda_model_pkg;
 
-    localparam int BANK_COUNT = 3;
+    localparam int BANK_COUNT = `ZAFFRE_RDA_BANK_COUNT;
     localparam int BUCKETS = 512;
     localparam int POOL_ENTRIES = 512;
 
@@ -25,7 +29,7 @@ package rda_model_pkg;
         logic [12:0] cell_y;
         logic [16:0] key;
         logic [8:0]  bucket;
-        logic [1:0]  bank;
+        logic [2:0]  bank;
         logic [1:0]  low_x;
         logic [1:0]  low_y;
         logic [2:0]  ext_x;
@@ -81,12 +85,14 @@ package rda_model_pkg;
         return index ^ mix;
     endfunction
 
-    function automatic int cell_bank(logic [12:0] cell_x, logic [12:0] cell_y, logic [15:0] seed);
+    function automatic logic [7:0] cell_fold(logic [12:0] cell_x, logic [12:0] cell_y, logic [15:0] seed);
         logic [25:0] cell_bits;
-        logic [7:0]  fold;
         cell_bits = {cell_y, cell_x};
-        fold = cell_bits[7:0] ^ cell_bits[15:8] ^ cell_bits[23:16] ^ {6'b0, cell_bits[25:24]} ^ seed[15:8];
-        return int'(fold) % BANK_COUNT;
+        return cell_bits[7:0] ^ cell_bits[15:8] ^ cell_bits[23:16] ^ {6'b0, cell_bits[25:24]} ^ seed[15:8];
+    endfunction
+
+    function automatic int cell_bank(logic [12:0] cell_x, logic [12:0] cell_y, logic [15:0] seed);
+        return int'(cell_fold(cell_x, cell_y, seed)) % BANK_COUNT;
     endfunction
 
     // Cell that a key and a bucket give back under a seed
@@ -369,7 +375,7 @@ package rda_model_pkg;
                      binned.cell_y, binned.low_y, binned.ext_y);
             binned.key = cell_key(binned.cell_x, binned.cell_y);
             binned.bucket = cell_bucket(binned.cell_x, binned.cell_y, live_seed);
-            binned.bank = 2'(cell_bank(binned.cell_x, binned.cell_y, live_seed));
+            binned.bank = 3'(cell_bank(binned.cell_x, binned.cell_y, live_seed));
             peak = data[33:22];
             binned.peak = (peak > 12'd255) ? 8'd255 : peak[7:0];
             return binned;

@@ -686,6 +686,60 @@ module zaffre_rda_tb;
             $fatal(1, "BENCH FAIL no %0d cells share bank %0d bucket %0d", count, bank, bucket);
     endfunction
 
+    // Whether a bucket is empty in every bank of the model
+    function automatic bit bucket_free_everywhere(int bucket);
+        for (int b = 0; b < BANK_COUNT; b++) begin
+            if (model.buckets[b][bucket].dies != 16'd0)
+                return 0;
+        end
+        return 1;
+    endfunction
+
+    // Three cells of one bucket: one of the given fold value, one in another bank and one in the
+    // first cell's bank with another fold value. Only half of the fold values occur in a bucket,
+    // so the caller tries the next bucket when this returns 0.
+    function automatic bit find_fold_cells(int bucket, logic [7:0] fold, int first_key);
+        int owner_bank;
+        int neighbour_bank;
+        bit have_neighbour;
+        bit have_rival;
+        found_x.delete();
+        found_y.delete();
+        for (int key = first_key; found_x.size() == 0 && key < first_key + 4096; key++) begin
+            logic [25:0] cell_bits;
+            cell_bits = cell_of(17'(key), 9'(bucket), 16'd0);
+            if (cell_fold(cell_bits[12:0], cell_bits[25:13], 16'd0) == fold) begin
+                found_x.push_back(int'(cell_bits[12:0]));
+                found_y.push_back(int'(cell_bits[25:13]));
+            end
+        end
+        if (found_x.size() == 0)
+            return 0;
+        owner_bank = int'(fold) % BANK_COUNT;
+        neighbour_bank = (owner_bank + 1 + int'(fold) % (BANK_COUNT - 1)) % BANK_COUNT;
+        have_neighbour = 0;
+        have_rival = 0;
+        for (int key = first_key; !(have_neighbour && have_rival) && key < first_key + 4096; key++) begin
+            logic [25:0] cell_bits;
+            logic [7:0]  value;
+            cell_bits = cell_of(17'(key), 9'(bucket), 16'd0);
+            value = cell_fold(cell_bits[12:0], cell_bits[25:13], 16'd0);
+            if (!have_neighbour && int'(value) % BANK_COUNT == neighbour_bank) begin
+                have_neighbour = 1;
+                found_x.insert(1, int'(cell_bits[12:0]));
+                found_y.insert(1, int'(cell_bits[25:13]));
+            end else if (!have_rival && int'(value) % BANK_COUNT == owner_bank && value != fold) begin
+                have_rival = 1;
+                found_x.push_back(int'(cell_bits[12:0]));
+                found_y.push_back(int'(cell_bits[25:13]));
+            end
+        end
+        if (!(have_neighbour && have_rival))
+            $fatal(1, "BENCH FAIL bucket %0d holds no cells for banks %0d and %0d", bucket, neighbour_bank,
+                   owner_bank);
+        return 1;
+    endfunction
+
     // Cells of one bank with buckets unused so far
     bit bucket_used [BANK_COUNT][BUCKETS];
 
@@ -824,6 +878,77 @@ module zaffre_rda_tb;
         wait_lanes_empty();
     endtask
 
+    // Four chains pending in every bank at once, so that the pool's table holds four entries for
+    // each bank together, then stale records and second allocations on listed chains in every bank
+    task automatic pending_chains_all(int first_bucket, int first_key);
+        rda_defect bases [$];
+        rda_defect fresh [$];
+        rda_defect again [$];
+        rda_defect extra [$];
+        rda_defect later [$];
+        int        slot;
+
+        // Four buckets in every bank, each holding one entry
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            for (int i = 0; i < 4; i++) begin
+                find_colliding(bank, first_bucket + i, model.live_seed, 5, first_key + bank * 1500 + i * 300);
+                bases.push_back(defect_at(found_x[0], found_y[0]));
+                fresh.push_back(defect_at(found_x[1], found_y[1]));
+                again.push_back(defect_at(found_x[2], found_y[2]));
+                extra.push_back(defect_at(found_x[3], found_y[3]));
+                later.push_back(defect_at(found_x[4], found_y[4]));
+                send(bank % 2, bases[bank * 4 + i].record(0, 5));
+            end
+        end
+        wait_lanes_empty();
+        core_cycles(60);
+        $display("[%0t] chain: pending chains in all %0d banks, pool holds %0d", $time, BANK_COUNT,
+                 model.pool_used);
+
+        // Four allocations in every bank, the banks taking turns on both lanes
+        for (int i = 0; i < 4; i++) begin
+            for (int bank = 0; bank < BANK_COUNT; bank++)
+                send((bank + i) % 2, fresh[bank * 4 + i].record(0, 10 + i));
+        end
+        wait_lanes_empty();
+        core_cycles(60);
+
+        // Two new defects in every bank, each followed at once by its next die
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            for (int i = 0; i < 2; i++) begin
+                send(bank % 2, again[bank * 4 + i].record(0, 20 + i));
+                send(bank % 2, again[bank * 4 + i].record(1, 22 + i));
+            end
+        end
+        wait_lanes_empty();
+        core_cycles(60);
+
+        // Two new defects back to back in two buckets of every bank, the second allocating on a
+        // chain that is still listed
+        for (int i = 2; i < 4; i++) begin
+            for (int bank = 0; bank < BANK_COUNT; bank++) begin
+                send(bank % 2, extra[bank * 4 + i].record(0, 30 + i));
+                send(bank % 2, later[bank * 4 + i].record(0, 40 + i));
+            end
+        end
+        wait_lanes_empty();
+        core_cycles(60);
+
+        // Each new defect on three more dies, which confirms every one of them
+        for (int die = 2; die < 5; die++) begin
+            for (slot = 0; slot < bases.size(); slot++) begin
+                send(slot % 2, fresh[slot].record(die, 50 + die));
+                if (slot % 4 < 2)
+                    send((slot + 1) % 2, again[slot].record(die, 60 + die));
+                else begin
+                    send((slot + 1) % 2, extra[slot].record(die, 70 + die));
+                    send(slot % 2, later[slot].record(die, 80 + die));
+                end
+            end
+        end
+        wait_lanes_empty();
+    endtask
+
     // Rate of detections over a window of edges
     task automatic measure_rate(int settle, int window, output real rate);
         longint start_count;
@@ -929,6 +1054,43 @@ module zaffre_rda_tb;
             send(0, defect_at(found_x[1], found_y[1]).record(2, 36));
             wait_lanes_empty();
         end
+
+        // Each bank in turn takes all of lane 0 and every other record of lane 1, so that its
+        // credits run out and each lane head waits behind older records of the other lane. A
+        // defect gets a new die with every record, so its report shows which three came first.
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            rda_defect targets [$];
+            rda_defect others [$];
+            int        visits [8];
+            clear_used();
+            find_spread(bank, 16'd0, 8, 700 + bank);
+            for (int i = 0; i < 8; i++) begin
+                targets.push_back(defect_at(found_x[i], found_y[i], i % 2, i / 4, i % 3, 0));
+                visits[i] = 0;
+            end
+            for (int other = 0; other < BANK_COUNT; other++) begin
+                if (other != bank) begin
+                    find_spread(other, 16'd0, 4, 700 + bank);
+                    for (int i = 0; i < 4; i++)
+                        others.push_back(defect_at(found_x[i], found_y[i]));
+                end
+            end
+            for (int step = 0; step < 48; step++) begin
+                int first;
+                int second;
+                first = step % 8;
+                send(0, targets[first].record(visits[first], 20 + step));
+                visits[first]++;
+                if (step % 2 == 0) begin
+                    second = (step + 3) % 8;
+                    send(1, targets[second].record(visits[second], 100 + step));
+                    visits[second]++;
+                end else begin
+                    send(1, others[(step / 2) % others.size()].record(step % 16, 5));
+                end
+            end
+            wait_lanes_empty();
+        end
         pass_test();
     endtask
 
@@ -945,6 +1107,19 @@ module zaffre_rda_tb;
         longint    start_count;
         longint    start_edge;
         start_design();
+
+        // A chain from the first and the last bucket of every bank, which only the clear after
+        // reset has emptied, because the macros power up with random contents
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            for (int end_bucket = 0; end_bucket < 2; end_bucket++) begin
+                find_colliding(bank, end_bucket * (BUCKETS - 1), 16'd0, 2, 66000 + bank * 200 + end_bucket * 100);
+                for (int die = 0; die < 3; die++) begin
+                    send(die % 2, defect_at(found_x[0], found_y[0]).record(die, 10 + die));
+                    send(die % 2, defect_at(found_x[1], found_y[1]).record(die, 20 + die));
+                end
+            end
+        end
+        wait_lanes_empty();
 
         // Six defects in one bucket, five of them in the pool
         find_colliding(0, 5, 16'd0, 6, 1000);
@@ -1152,6 +1327,48 @@ module zaffre_rda_tb;
             $display("[%0t] chain: note: pool hot rate %0.3f is below one record a cycle", $time, rate);
         wait_lanes_empty(40000);
 
+        // Every pair of banks chaining at once, one lane for each, with each lane feeding a
+        // defect held in the pool. The round-robin arbiter alternates the two banks, so neither
+        // takes the bypass, every record walks and the lanes share the walk rate.
+        for (int first = 0; first < BANK_COUNT; first++) begin
+            for (int second = first + 1; second < BANK_COUNT; second++) begin
+                rda_defect pooled [2];
+                longint    taken [2];
+                longint    window [2];
+                int        hops;
+                for (int lane = 0; lane < 2; lane++) begin
+                    find_colliding(lane == 0 ? first : second, 470 + first * BANK_COUNT + second, 16'd0, 2,
+                                   64000 + (first * BANK_COUNT + second) * 100);
+                    send(lane, defect_at(found_x[0], found_y[0]).record(0, 1));
+                    pooled[lane] = defect_at(found_x[1], found_y[1]);
+                    send(lane, pooled[lane].record(0, 2));
+                end
+                wait_lanes_empty();
+                core_cycles(40);
+                hops = model.depth_of(pooled[0].record(0, 0));
+                for (int step = 0; step < 160; step++) begin
+                    send(0, pooled[0].record(step % 16, 3));
+                    send(1, pooled[1].record(step % 16, 3));
+                end
+                core_cycles(100);
+                taken = accepted;
+                core_cycles(600);
+                window[0] = accepted[0] - taken[0];
+                window[1] = accepted[1] - taken[1];
+                $display("[%0t] chain: banks %0d and %0d chaining at once, lanes took %0d and %0d records in 600 edges",
+                         $time, first, second, window[0], window[1]);
+                if (window[0] * 10 < (window[0] + window[1]) * 4 || window[1] * 10 < (window[0] + window[1]) * 4)
+                    fail($sformatf("banks %0d and %0d did not share the pool, lanes took %0d and %0d records",
+                                   first, second, window[0], window[1]));
+                if (real'(window[0] + window[1]) > 1.1 * 600.0 / real'(2 * hops + 2))
+                    fail($sformatf("banks %0d and %0d took %0d records in 600 edges, over the walk rate of %0d hops, so the pool did not alternate",
+                                   first, second, window[0] + window[1], hops));
+                if (lane0_queue.size() == 0 || lane1_queue.size() == 0)
+                    fail("lanes ran dry inside the pool sharing window");
+                wait_lanes_empty();
+            end
+        end
+
         // Two entries of one cell in a chain, the nearer one passed by a walk that merges into
         // the farther one. A record that overlaps both must still go to the nearer one.
         for (int depth_case = 0; depth_case < 2; depth_case++) begin
@@ -1188,6 +1405,8 @@ module zaffre_rda_tb;
         pending_chains(1, 170, 24000);
         pending_chains(0, 190, 26000);
         pending_chains(2, 210, 28000);
+        settle();
+        pending_chains_all(230, 32000);
 
         // No pool entry was lost: the model's free entries all allocate without a drop
         settle();
@@ -1336,6 +1555,66 @@ module zaffre_rda_tb;
         for (int i = 0; i < 8; i++)
             send(i % 2, chained[i * 5 + 1].record(7, 9));
         wait_lanes_empty();
+
+        // Bank select for every fold value, with the pool full. In a bucket that is empty in
+        // every bank, a cell of each fold value takes the bucket, a cell of another bank takes
+        // its own bank's bucket, and a cell of the same bank drops. A record steered to the wrong
+        // bank drops or is kept where the model does the opposite, and the reports show it.
+        begin
+            rda_defect owners [$];
+            rda_defect neighbours [$];
+            rda_defect rivals [$];
+            int        rival_bank [$];
+            int        bucket;
+            int        last_bucket;
+            bit        taken [BUCKETS];
+            int        drops_before;
+            settle();
+            if (model.pool_used != POOL_ENTRIES)
+                fail("the pool is not full before the bank select sweep");
+            for (int i = 0; i < BUCKETS; i++)
+                taken[i] = !bucket_free_everywhere(i);
+            last_bucket = 0;
+            for (int fold = 0; fold < 256; fold++) begin
+                bucket = 0;
+                while (bucket < BUCKETS && (taken[bucket] || !find_fold_cells(bucket, 8'(fold), fold * 400)))
+                    bucket++;
+                if (bucket == BUCKETS)
+                    fail($sformatf("no free bucket holds a cell of fold value %02h", fold));
+                taken[bucket] = 1;
+                if (bucket > last_bucket)
+                    last_bucket = bucket;
+                owners.push_back(defect_at(found_x[0], found_y[0]));
+                neighbours.push_back(defect_at(found_x[1], found_y[1]));
+                rivals.push_back(defect_at(found_x[2], found_y[2]));
+                rival_bank.push_back(owners[fold].bank());
+            end
+            $display("[%0t] pool_full: bank select sweep over 256 fold values in buckets up to %0d", $time,
+                     last_bucket);
+            for (int die = 0; die < 2; die++) begin
+                for (int fold = 0; fold < 256; fold++) begin
+                    send(fold % 2, owners[fold].record(die, 30 + fold % 64));
+                    send((fold + 1) % 2, neighbours[fold].record(die, 100 + fold % 64));
+                end
+            end
+            wait_lanes_empty();
+
+            // Drop the rivals one bank at a time, so that no two banks compete for the pool
+            drops_before = model.drops_total;
+            for (int bank = 0; bank < BANK_COUNT; bank++) begin
+                settle();
+                for (int die = 0; die < 2; die++) begin
+                    for (int fold = 0; fold < 256; fold++) begin
+                        if (rival_bank[fold] == bank)
+                            send(fold % 2, rivals[fold].record(die, 200));
+                    end
+                end
+            end
+            settle();
+            if (model.drops_total - drops_before != 512)
+                fail($sformatf("the bank select sweep dropped %0d records in the model, 512 expected",
+                               model.drops_total - drops_before));
+        end
 
         // Drops past the top of the 16-bit counter
         begin
@@ -1671,6 +1950,7 @@ module zaffre_rda_tb;
                 end
             end
 
+
             // Random boxes in a few cells, with raw pixel positions
             for (int i = 0; i < 300; i++) begin
                 int cell_x;
@@ -1694,15 +1974,59 @@ module zaffre_rda_tb;
             send(1, detection_record(7, 20'hfffe1, 20'hfff01, 128, 128, 80));
             wait_lanes_empty();
         end
+
+        // Largest boxes in every bank under every tolerance. Bins of 32 pixels let a box of at
+        // most 255 pixels reach the full extent, which the larger bins above cannot.
+        for (int tolerance = 0; tolerance < 4; tolerance++) begin
+            set_register(tolerance % 2, 'h11, 40'(tolerance));
+            set_register(1, 'h10, 40'd0);
+            flush(0);
+            wait_lanes_empty();
+            wait_ready();
+            clear_used();
+            for (int bank = 0; bank < BANK_COUNT; bank++) begin
+                find_spread(bank, model.live_seed, 32, 40 + tolerance);
+                for (int start = 0; start < 16; start++) begin
+                    rda_defect mirrored;
+                    defect = defect_at(found_x[start], found_y[start], start / 4, start % 4, 7, 7);
+                    mirrored = defect_at(found_x[16 + start], found_y[16 + start], start % 4, start / 4, 7, 7);
+                    for (int die = 0; die < 4; die++) begin
+                        defect.ext_x = (die * 5 + start) % 8;
+                        defect.ext_y = (die * 3 + start) % 8;
+                        defect.low_y = (start + die) % 4;
+                        send(die % 2, defect.record(die, 10 * die + start, 0, model.live_origin[die]));
+                        mirrored.ext_x = (die * 3 + start) % 8;
+                        mirrored.ext_y = (die * 5 + start) % 8;
+                        mirrored.low_x = (start + die) % 4;
+                        send((die + 1) % 2, mirrored.record(die, 10 * die + start, 0, model.live_origin[die]));
+                    end
+                end
+            end
+            wait_lanes_empty();
+        end
         pass_test();
     endtask
 
     // Core reset alone under report back-pressure
     task automatic test_core_reset();
         rda_defect defects [$];
+        rda_defect end_defects [$];
         int        base;
         start_design();
         tready_low = 1;
+
+        // Candidates in the first and the last bucket of every bank, which the clear after the
+        // core reset must empty
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+            for (int end_bucket = 0; end_bucket < 2; end_bucket++) begin
+                find_colliding(bank, end_bucket * (BUCKETS - 1), 16'd0, 1, 67000 + bank * 200 + end_bucket * 100);
+                end_defects.push_back(defect_at(found_x[0], found_y[0]));
+            end
+        end
+        for (int die = 0; die < 2; die++) begin
+            for (int i = 0; i < end_defects.size(); i++)
+                send(i % 2, end_defects[i].record(die, 60 + die));
+        end
 
         // Reports that reach the FIFO before the reset must come out once
         clear_used();
@@ -1773,6 +2097,13 @@ module zaffre_rda_tb;
         tready_percent = 50;
         wait_lanes_empty();
 
+        // The candidates start again from one die
+        for (int die = 2; die < 5; die++) begin
+            for (int i = 0; i < end_defects.size(); i++)
+                send(i % 2, end_defects[i].record(die, 60 + die));
+        end
+        wait_lanes_empty();
+
         // A one-cycle core reset amid traffic and random back-pressure
         board.checkpoint();
         wait_reports();
@@ -1803,7 +2134,43 @@ module zaffre_rda_tb;
                 send(i % 2, defect_at(found_x[i], found_y[i]).record(die, 50 + die));
         end
         wait_lanes_empty();
+
+        // Two core resets with the traffic settled. Between them each report source sends one
+        // to three reports, so the second reset finds the multiplexer's queue pointers away from
+        // zero, and the reports after it must still come out whole.
+        wait_reports();
+        pulse_core_reset(2);
+        wait_ready();
+        for (int source = 0; source <= BANK_COUNT; source++)
+            send_reports(source, 1 + source % 3, 105);
+        wait_lanes_empty();
+        wait_reports();
+        pulse_core_reset(2);
+        wait_ready();
+        for (int source = 0; source <= BANK_COUNT; source++)
+            send_reports(source, 4, 106);
+        wait_lanes_empty();
         pass_test();
+    endtask
+
+    // Confirm new defects so that one report source sends a count of reports. Sources below
+    // BANK_COUNT are banks, and the last one is the pool.
+    task automatic send_reports(int source, int count, int row);
+        clear_used();
+        if (source < BANK_COUNT) begin
+            find_spread(source, 16'd0, count, row);
+            for (int die = 0; die < 3; die++) begin
+                for (int i = 0; i < count; i++)
+                    send(i % 2, defect_at(found_x[i], found_y[i]).record(die, 70 + die));
+            end
+        end else begin
+            for (int i = 0; i < count; i++) begin
+                find_colliding(i % BANK_COUNT, 480 + i, 16'd0, 2, 68000 + row * 100 + i * 20);
+                send(i % 2, defect_at(found_x[0], found_y[0]).record(0, 70));
+                for (int die = 0; die < 3; die++)
+                    send(i % 2, defect_at(found_x[1], found_y[1]).record(die, 70 + die));
+            end
+        end
     endtask
 
     // Report reset alone under back-pressure
@@ -1974,6 +2341,78 @@ module zaffre_rda_tb;
         $display("[%0t] backpressure: pool reports held, %0d reports owed", $time, board.outstanding());
         tready_low = 0;
         wait_lanes_empty();
+
+        // Every bank and the pool confirm in turn with the stream held, so that once the FIFO
+        // is full each of the report multiplexer's sources fills its queue
+        flush(1);
+        wait_lanes_empty();
+        wait_ready();
+        wait_reports();
+        begin
+            rda_defect held [$];
+            rda_defect pool_bases [$];
+            rda_defect pool_held [$];
+            int        lane;
+            int        bank_first;
+            clear_used();
+            for (int b = 0; b < BANK_COUNT; b++) begin
+                find_spread(b, 16'd0, 80, 130 + b);
+                for (int i = 0; i < 80; i++)
+                    held.push_back(defect_at(found_x[i], found_y[i]));
+            end
+            for (int i = 0; i < 80; i++) begin
+                int b;
+                int bucket;
+                b = i % BANK_COUNT;
+                bucket = 0;
+                while (bucket_used[b][bucket])
+                    bucket++;
+                bucket_used[b][bucket] = 1;
+                find_colliding(b, bucket, 16'd0, 2, 110000 + i * 40);
+                pool_bases.push_back(defect_at(found_x[0], found_y[0]));
+                pool_held.push_back(defect_at(found_x[1], found_y[1]));
+            end
+            for (int i = 0; i < pool_bases.size(); i++)
+                send(i % 2, pool_bases[i].record(0, 8));
+            for (int die = 0; die < 2; die++) begin
+                for (int i = 0; i < held.size(); i++)
+                    send(i % 2, held[i].record(die, 8));
+                for (int i = 0; i < pool_held.size(); i++)
+                    send(i % 2, pool_held[i].record(die, 8));
+            end
+            wait_lanes_empty();
+            core_cycles(100);
+
+            // Fill most of the FIFO before the rounds, so that no pool backlog is left when it
+            // fills. A bank whose pool requests hold all its pool credits issues nothing.
+            tready_low = 1;
+            bank_first = 176 / BANK_COUNT;
+            for (int i = 0; i < 64; i++)
+                send(i % 2, pool_held[i].record(2, 9));
+            for (int round = 0; round < bank_first; round++) begin
+                for (int b = 0; b < BANK_COUNT; b++)
+                    send((round + b) % 2, held[b * 80 + round].record(2, 9));
+            end
+            wait_lanes_empty();
+            core_cycles(600);
+            lane = 0;
+            for (int round = 0; round < 16; round++) begin
+                send(lane, pool_held[64 + round].record(2, 9));
+                lane = 1 - lane;
+                for (int b = 0; b < BANK_COUNT; b++) begin
+                    send(lane, held[b * 80 + bank_first + round].record(2, 9));
+                    lane = 1 - lane;
+                end
+            end
+            core_cycles(3000);
+            stalled_count = accepted_detections;
+            core_cycles(1000);
+            if (accepted_detections != stalled_count)
+                fail("lanes still took records with every report source held");
+            $display("[%0t] backpressure: every source held, %0d reports owed", $time, board.outstanding());
+            tready_low = 0;
+            wait_lanes_empty();
+        end
         pass_test();
     endtask
 
@@ -2167,6 +2606,17 @@ module zaffre_rda_tb;
         ready_state = random_state ^ 32'h5bd1_e995;
     endfunction
 
+    // Detections accepted and edges spent in the random traffic of every round
+    longint random_detections = 0;
+    longint random_edges = 0;
+    longint random_closed_edges = 0;
+    bit     random_counting = 0;
+
+    always @(posedge core_clk) begin
+        if (random_counting && flush_closing)
+            random_closed_edges++;
+    end
+
     // Mixed random traffic, one round for each seed from +seed on
     task automatic test_random();
         for (int round = 0; round < rounds; round++) begin
@@ -2175,6 +2625,9 @@ module zaffre_rda_tb;
             random_round();
             finish_test();
         end
+        $display("[%0t] random: %0d detections accepted in %0d edges of traffic, %0d of them with the lanes closed by a flush",
+                 $time, random_detections, random_edges, random_closed_edges);
+        $display("FIGURE random_accepted_per_cycle %0.3f", real'(random_detections) / real'(random_edges));
         $display("BENCH PASS");
         $finish;
     endtask
@@ -2182,7 +2635,12 @@ module zaffre_rda_tb;
     task automatic random_round();
         rda_defect  defects [$];
         int         records;
+        longint     start_count;
+        longint     start_edge;
         start_design();
+        start_count = accepted_detections;
+        start_edge = core_cycle;
+        random_counting = 1;
         lane_gap_percent = 20;
         tready_percent = 80;
 
@@ -2232,6 +2690,9 @@ module zaffre_rda_tb;
                          board.received_reports);
         end
         wait_lanes_empty(60000);
+        random_detections += accepted_detections - start_count;
+        random_edges += core_cycle - start_edge;
+        random_counting = 0;
         lane_gap_percent = 0;
     endtask
 
@@ -2252,8 +2713,8 @@ module zaffre_rda_tb;
             watchdog_cycles = 60000 * rounds;
         void'($value$plusargs("watchdog=%d", watchdog_cycles));
         wait (core_cycle > 0);
-        $display("[%0t] %s: core clock %0.3f ns, report clock %0.1f ns, seed %0d", $time, test_name,
-                 core_period, rpt_period, seed);
+        $display("[%0t] %s: core clock %0.3f ns, report clock %0.1f ns, seed %0d, %0d banks", $time,
+                 test_name, core_period, rpt_period, seed, BANK_COUNT);
         case (test_name)
             "workload":     test_workload();
             "hot_bucket":   test_hot_bucket();

@@ -2,9 +2,13 @@
 
 `timescale 1ns / 1ps
 
+`ifndef ZAFFRE_RDA_BANK_COUNT
+`define ZAFFRE_RDA_BANK_COUNT 3
+`endif
+
 module latency_tb;
 
-    localparam BANK_COUNT = 3;
+    localparam BANK_COUNT = `ZAFFRE_RDA_BANK_COUNT;
     localparam LIMIT = 12;
     localparam SINGLE_COUNT = 16;
     localparam PAIRED_ROWS = 4;
@@ -241,7 +245,7 @@ module latency_tb;
 
     initial begin
         // Reset both domains
-        $display("latency: reset");
+        $display("latency: reset, %0d banks", BANK_COUNT);
         repeat (8) @(negedge core_clk);
         core_rst_n = 1'b1;
         rpt_rst_n = 1'b1;
