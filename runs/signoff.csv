@@ -2,6 +2,7 @@ name,figure,value
 zaffre_rda,bench_detections_per_cycle,2
 zaffre_rda,bench_hot_bucket_per_cycle,1
 zaffre_rda,bench_pool_hot_per_cycle,0.5
+zaffre_rda,bench_random_accepted_per_cycle,0.18
 zaffre_rda,cell_area_um2,852712
 zaffre_rda,core_area_um2,3.94792e+06
 zaffre_rda,die_area_um2,4.03467e+06
@@ -18,6 +19,7 @@ zaffre_rda,wire_length_um,3.13011e+06
 zaffre_rda_120,bench_detections_per_cycle,2
 zaffre_rda_120,bench_hot_bucket_per_cycle,1
 zaffre_rda_120,bench_pool_hot_per_cycle,0.5
+zaffre_rda_120,bench_random_accepted_per_cycle,0.18
 zaffre_rda_120,cell_area_um2,852712
 zaffre_rda_120,core_area_um2,3.94792e+06
 zaffre_rda_120,die_area_um2,4.03467e+06
@@ -34,6 +36,7 @@ zaffre_rda_120,wire_length_um,3.13011e+06
 zaffre_rda_125,bench_detections_per_cycle,2
 zaffre_rda_125,bench_hot_bucket_per_cycle,1
 zaffre_rda_125,bench_pool_hot_per_cycle,0.5
+zaffre_rda_125,bench_random_accepted_per_cycle,0.18
 zaffre_rda_125,cell_area_um2,852712
 zaffre_rda_125,core_area_um2,3.94792e+06
 zaffre_rda_125,die_area_um2,4.03467e+06
