@@ -51,3 +51,20 @@ zaffre_rda_125,setup_slack_ns,0.158081
 zaffre_rda_125,synth_cells,44915
 zaffre_rda_125,timed_endpoints,34282
 zaffre_rda_125,wire_length_um,3.12978e+06
+zaffre_rda_b4,bench_detections_per_cycle,2
+zaffre_rda_b4,bench_hot_bucket_per_cycle,1
+zaffre_rda_b4,bench_pool_hot_per_cycle,0.5
+zaffre_rda_b4,bench_random_accepted_per_cycle,0.217
+zaffre_rda_b4,cell_area_um2,1.01415e+06
+zaffre_rda_b4,core_area_um2,4.74187e+06
+zaffre_rda_b4,die_area_um2,4.83691e+06
+zaffre_rda_b4,excepted_endpoints,80
+zaffre_rda_b4,exceptions,9
+zaffre_rda_b4,hold_slack_ns,0.06527
+zaffre_rda_b4,max_delays_ns,8
+zaffre_rda_b4,period_ns,8.7
+zaffre_rda_b4,power_mw,83.5988
+zaffre_rda_b4,setup_slack_ns,0.879218
+zaffre_rda_b4,synth_cells,41939
+zaffre_rda_b4,timed_endpoints,40332
+zaffre_rda_b4,wire_length_um,4.02081e+06
