@@ -15,16 +15,19 @@ The target installs ``rumur`` from the Debian packages if it is missing,
 generates C for each model, compiles it with ``cc -O2 -mcx16`` and runs it with
 2 threads. A model passes only when its verifier prints ``No error found`` and
 exits 0. A run that takes more than 300 s fails. The target runs outside CI.
+Besides the two models it checks copies of the message model at three and
+four banks (see `Bank count`_).
 
 Message model
 -------------
 
 ``model/bank_pool.m`` holds two banks of two buckets, a pool of two entries,
 2 pool credits and 1 report credit a bank, 1 report credit for the pool, and
-a pending-link table of 4 entries (one a credit). Five records in all are
-issued, by either bank, into either bucket. Each bank operation (read, merge
-and write of one record or link update) is one step, and so is each message
-that the pool takes, because the pool has one chain walker.
+a pending-link table of one entry a pool credit (4 entries at two banks).
+Five records in all are issued, by either bank, into either bucket. Each bank
+operation (read, merge and write of one record or link update) is one step,
+and so is each message that the pool takes, because the pool has one chain
+walker.
 
 A record's box is one of three disjoint boxes or one box that overlaps all
 three, so a record can match two entries of one chain and the first-match
@@ -75,6 +78,9 @@ rule decides. An entry is confirmed at its second record.
                                      for an empty bucket
    channel, buffer and table         more messages than credits
    bounds
+   a bank's pending-link entries     a table entry that outlives its bank's
+   are held by its own credits       credits, which the bank's own table slots
+                                     in the RTL could not hold
    credits home means nothing        the flush drain ending with a link update or
    in flight                         acknowledgement outstanding
    settled table equals the          a record merged into the wrong entry, a lost
@@ -88,11 +94,98 @@ rule decides. An entry is confirmed at its second record.
 The reference replays each bank's records in issue order against the
 specification's merge rules, with the records that the pool dropped taken out.
 
+Bank count
+----------
+
+The block is built with three banks and its derivative with four, from the
+same RTL. The message model's own constants give two banks, and the target
+also checks copies of it with other constants. Each copy is written into the
+build folder by ``model/set_constants.sh``, which replaces the named
+constants, fails when a name is not declared exactly once or a value is not a
+number, and heads the copy with a line that says it is generated, from which
+file and with which values. It was seen to fail with exit status 1, and
+without writing a copy, on an undeclared name (``BANK_COUNTS=4``) and on
+values that are not numbers (``BANK_COUNT=four`` and ``BANK_COUNT=-1``). The
+pending-link table is declared as ``BANK_COUNT * POOL_CREDITS`` entries, so
+it follows the bank count.
+
+.. table:: Copies of the message model
+
+   =========================  ========================================================
+   copy                       constants replaced
+   =========================  ========================================================
+   ``bank_pool_b3``           ``BANK_COUNT=3``
+   ``bank_pool_b4``           ``BANK_COUNT=4``
+   ``bank_pool_loaded_b4``    ``BANK_COUNT=4 RECORD_LIMIT=8 BUCKET_COUNT=1 PRELOAD=1``
+   =========================  ========================================================
+
+You choose the bank counts with ``MODEL_BANKS`` (default ``3 4``) and
+``MODEL_LOADED_BANKS`` (default ``4``), and the other constants of the loaded
+copies with ``MODEL_LOADED_SET``, for example::
+
+   make -f mk/model.mk model MODEL_BANKS="3 4 5"
+
+A copy is written again only when its text changes, so a changed variable
+rebuilds that copy's verifier and nothing else.
+
+A bank sends a request to the pool only with its second record in a bucket,
+because the first record makes the bucket's entry. With five records at most
+two banks reach the pool, so ``bank_pool_b3`` and ``bank_pool_b4`` check the
+larger table and the added banks beside two requesters, not more requesters.
+A probe at four banks, an invariant that fails when three banks have a pool
+credit out at once, found no such state among the 3,640,515 states of
+``bank_pool_b4``.
+
+The loaded copy gives every bank one bucket, which starts with a record of box
+A. These records are logged as issued, so the reference replays them too, and
+one record a bank is left to issue. ``RECORD_LIMIT`` is twice the bank
+count, and the start state fails when the preload leaves fewer records than
+banks. Every bank can then have a message waiting at the pool at once. With
+two pool entries the first two requests that need an entry allocate, and a
+later one is dropped while every other bank still has a pool credit out.
+Probes showed both cases reached (see `Seen to fail`_). With four pool entries
+(``ENTRY_COUNT=4`` added to ``MODEL_LOADED_SET``) every bank can allocate, but
+the run takes far longer than the target's limit, so it is not part of the
+target. It was run once with a limit of 1200 s (see `Results`_).
+
+The counts that were checked cover four banks for the following reasons. The
+model names a bank only as a scalarset value. Each bank's buckets, channels,
+credits and table entries are its own, and the pool compares bank identities
+only for equality, as the table key and the owner of an entry. Rumur's
+symmetry reduction rests on this, and it means that a further bank adds no
+new kind of behaviour. It adds interleavings at the pool and demand on what
+the banks share, and they share four things:
+
+* The chain walker takes one message at a time from the head of any
+  non-empty bank queue. Every round-robin order at any bank count is among
+  these choices. The RTL's arbiter takes the first waiting bank after the last
+  one served, so at four banks a waiting bank is served within four grants.
+  The model has no fairness and does not check that bound.
+* The free list runs empty for every bank alike. A drop returns the
+  request's credit, and the two-bank model already reaches a drop.
+* The pool's single report credit stalls every request while a report waits,
+  whichever bank caused it, and one other bank can cause it as well as three.
+* The pending-link table has four slots for each bank in the RTL, one for
+  each of the bank's pool credits, so a bank never takes another bank's slot.
+  The model keeps one table for all banks and checks in every state that a
+  bank's entries are held by its own outstanding credits, which is the
+  condition under which those slots never fill. The section Overflow pool of
+  the *Zaffre-RDA specification* gives the counting argument.
+
+A fault that appears only with more than two banks would therefore have to
+come from one of these shared parts, and the copies at three and four banks,
+with every bank at the pool in the loaded copy, found none. Four banks that
+each have two requests in flight, or four allocations followed by more
+requests, need at least twelve records and were not run. That they behave as
+the checked cases do rests on the argument above.
+
 Pipeline model
 --------------
 
-``model/bank_pipeline.m`` is one bank, cycle by cycle. Each rule firing is one
-rising edge of ``core_clk`` with one set of inputs. It holds the transport
+``model/bank_pipeline.m`` is one bank, cycle by cycle. The other banks reach
+it only through the pool's answers, which the model lets come after any
+delay, so it holds at every bank count. Each rule firing is one rising edge
+of ``core_clk`` with one set of inputs. It holds the transport
 register with 2 queue credits, a bank queue of 2 records, the link-update
 buffer of 4, 4 pool credits, the issue stage whose address the macros sample,
 the read-data register with the equality flags registered one stage early,
@@ -142,10 +235,17 @@ What the models leave out
   that a walk would pick is therefore unchecked.
 * The message model issues at most five records, so at most two pool entries
   are allocated and the pending-link table never holds more than two entries.
-  That the table of one entry a credit never fills rests on the counting
-  argument in the specification, not on the model. A pool of three entries
-  with six records was tried and did not finish in 7 minutes (over 22 million
-  states), so the pool was cut to two entries, which still reaches a drop.
+  The model checks the premise of the specification's counting argument, that
+  a bank's entries are held by its own credits, but it never comes near a
+  full table, so that the table never fills rests on the argument. A pool of
+  three entries with six records was tried and did not finish in 7 minutes
+  (over 22 million states), so the pool was cut to two entries, which still
+  reaches a drop.
+* The loaded copy has one bucket a bank, so no bank there has two chains.
+  With one record a bank left to issue, a bank sends two requests only when
+  another bank sends none, so a bank with two requests in flight meets at most
+  two other requesting banks. Two banks that each have two requests in flight
+  need six records and are in no copy, nor in the model itself.
 * The pipeline model leaves out report credits, because a report stall holds
   the queue as a pool-credit stall does, and it checks no deadlock caused by a
   pool that never answers. A liveness property (the bank always drains back to
@@ -164,12 +264,22 @@ threads.
 
 .. table:: Last run
 
-   ==================  ==========  ============  ======  ==========
-   model               states      rules fired   time    result
-   ==================  ==========  ============  ======  ==========
-   ``bank_pool``       1,709,211   3,121,812     34 s    no error
-   ``bank_pipeline``   4,066,542   25,169,892    75 s    no error
-   ==================  ==========  ============  ======  ==========
+   =========================  ==========  ============  ======  ==========
+   model                      states      rules fired   time    result
+   =========================  ==========  ============  ======  ==========
+   ``bank_pool``              1,709,211   3,121,812     32 s    no error
+   ``bank_pipeline``          4,066,542   25,169,892    65 s    no error
+   ``bank_pool_b3``           3,321,341   6,036,622     104 s   no error
+   ``bank_pool_b4``           3,640,515   7,103,628     196 s   no error
+   ``bank_pool_loaded_b4``    5,210,009   13,210,800    283 s   no error
+   =========================  ==========  ============  ======  ==========
+
+``bank_pool_loaded_b4`` ends close to the 300 s limit, and its time depends
+on the other jobs on the machine, so a busy machine can fail it on time.
+
+The loaded copy with four pool entries, run once with 2 threads and a limit
+of 1200 s, explored 11,952,665 states and fired 30,607,392 rules in 839 s
+with no error.
 
 The first pipeline model let the sweep check the idle flags on the first edge
 after the flush handshake. It failed with "table clear under an operation in
@@ -200,31 +310,45 @@ one, and their results hold only with it.
 Seen to fail
 ------------
 
-Each check was seen to fail on a copy of a model with one fault planted. The
-copies are kept out of the repository. A probe is a planted error that shows a
-case is reached. The state counts are those explored until the first failure
-in the last run, and they vary from run to run with the order in which the
-two threads meet it.
+The checks named in the table below were each seen to fail on a copy of a
+model with one fault planted, and the other checks of the two models have not
+been seen to fail. The copies are kept out of the repository. A probe is a
+planted error that shows a case is reached. The state counts are those
+explored until the first failure in the last run, and they vary from run to
+run with the order in which the two threads meet it.
 
 .. table:: Planted faults
 
-   ===================  ==========================================  ====================================================  ========
-   model                fault                                       first failure                                         states
-   ===================  ==========================================  ====================================================  ========
-   ``bank_pool``        pending entry retired on any                every allocated pool entry is on exactly one chain    477,628
-                        acknowledgement
-   ``bank_pool``        walk starts at the request's own link       walk starts below the head of its chain               11,146
-   ``bank_pool``        pool credit returned when an allocating     credits home means nothing in flight for the bank     478
-                        request is taken
-   ``bank_pool``        probe: record dropped                       reached                                               65,665
-   ``bank_pool``        probe: request link older than the table    reached                                               15,070
-   ``bank_pipeline``    bypass over the two newest results          merge took read data from a read that met a write     70,047
-   ``bank_pipeline``    link update not written back                a settled bucket holds its newest value               653
-   ``bank_pipeline``    bank idle flag sees only the queue and      table clear and a result write share the write port   75
-                        the link-update buffer
-   ``bank_pipeline``    drain checks the flags on the edge after    table clear under an operation in flight              76
-                        the flush handshake
-   ===================  ==========================================  ====================================================  ========
+   =========================  ==========================================  ====================================================  ========
+   model                      fault                                       first failure                                         states
+   =========================  ==========================================  ====================================================  ========
+   ``bank_pool``              pending entry retired on any                every allocated pool entry is on exactly one chain    477,628
+                              acknowledgement
+   ``bank_pool``              walk starts at the request's own link       walk starts below the head of its chain               11,146
+   ``bank_pool``              pool credit returned when an allocating     credits home means nothing in flight for the bank     478
+                              request is taken
+   ``bank_pool``              pending entry not retired on its            a bank's pending-link entries are held by its own     77,687
+                              acknowledgement while the bank has          credits
+                              another chain pending
+   ``bank_pool``              probe: record dropped                       reached                                               65,665
+   ``bank_pool``              probe: request link older than the table    reached                                               15,070
+   ``bank_pool_loaded_b4``    ``RECORD_LIMIT=7``                          preload leaves fewer records than banks               0
+   ``bank_pool_loaded_b4``    probe: every bank has a message at the      reached                                               2,353
+                              pool
+   ``bank_pool_loaded_b4``    probe: drop while every other bank has a    reached                                               420,033
+                              pool credit out
+   ``bank_pipeline``          bypass over the two newest results          merge took read data from a read that met a write     70,047
+   ``bank_pipeline``          link update not written back                a settled bucket holds its newest value               653
+   ``bank_pipeline``          bank idle flag sees only the queue and      table clear and a result write share the write port   75
+                              the link-update buffer
+   ``bank_pipeline``          drain checks the flags on the edge after    table clear under an operation in flight              76
+                              the flush handshake
+   =========================  ==========================================  ====================================================  ========
+
+An entry that is never retired fails the check that credits home means
+nothing in flight first (82,130 states), because the bank's credits are then
+all home. The planted fault therefore keeps the entry only while the bank has
+a second chain pending.
 
 Leaving only the pool credits out of the bank's idle flag was not caught
 (4,125,678 states, no error). In the model every message that such a credit

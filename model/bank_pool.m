@@ -9,7 +9,9 @@
 -- an entry is confirmed at two records, and there is no flush, so the free
 -- list is never refilled. Five records and two pool entries keep the run
 -- within minutes; with six records and three entries it did not finish in
--- seven minutes.
+-- seven minutes. A bank reaches the pool only from its second record in a
+-- bucket, so PRELOAD = 1 starts every bucket with one record of box A, which
+-- lets every bank send a request with few records left to issue.
 
 const
   BANK_COUNT: 2;
@@ -17,9 +19,10 @@ const
   ENTRY_COUNT: 2;
   POOL_CREDITS: 2;
   REPORT_CREDITS: 1;
-  TABLE_SIZE: 4;
+  TABLE_SIZE: BANK_COUNT * POOL_CREDITS;
   RECORD_LIMIT: 5;
   CONFIRM_COUNT: 2;
+  PRELOAD: 0;
 
 type
   bank_t: scalarset(BANK_COUNT);
@@ -32,6 +35,7 @@ type
   report_t: 0..REPORT_CREDITS;
   slot_t: 0..POOL_CREDITS - 1;
   table_t: 0..TABLE_SIZE - 1;
+  table_fill_t: 0..TABLE_SIZE;
   serial_t: 0..RECORD_LIMIT - 1;
   issued_t: 0..RECORD_LIMIT;
   length_t: 0..ENTRY_COUNT + 1;
@@ -136,6 +140,21 @@ begin
   return exists t: table_t do
     table[t].valid & table[t].bank = b & table[t].bucket = k
   end;
+end;
+
+function table_entries(b: bank_t): table_fill_t;
+var
+  count: table_fill_t;
+begin
+  count := 0;
+  for t: table_t do
+    if table[t].valid then
+      if table[t].bank = b then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 function chain_head(b: bank_t; k: bucket_t): link_t;
@@ -341,6 +360,22 @@ begin
   undefine log;
   issued := 0;
   undefine owner;
+
+  -- log the preloaded records as issued
+  if PRELOAD = 1 then
+    for b: bank_t do
+      for k: bucket_t do
+        log[issued].bank := b;
+        log[issued].bucket := k;
+        log[issued].box := BOX_A;
+        log[issued].dropped := false;
+        banks[b].buckets[k].count := 1;
+        banks[b].buckets[k].box := BOX_A;
+        issued := issued + 1;
+      end;
+    end;
+    assert RECORD_LIMIT - issued >= BANK_COUNT "preload leaves fewer records than banks";
+  end;
 end;
 
 -- Issue a record into a bank
@@ -600,6 +635,11 @@ invariant "credits home means nothing in flight for the bank"
     banks[b].pool_credits = POOL_CREDITS ->
       (banks[b].request_fill = 0 & banks[b].update_fill = 0
        & forall k: bucket_t do !table_has(b, k) end)
+  end;
+
+invariant "a bank's pending-link entries are held by its own credits"
+  forall b: bank_t do
+    table_entries(b) <= POOL_CREDITS - banks[b].pool_credits
   end;
 
 invariant "one pending-link entry a chain"
