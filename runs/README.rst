@@ -41,6 +41,11 @@ tree is built.
                             OPEN 120 MHz
                             [8]_, clean
                             clone
+   ``floorplan_b4``         placement,       +0.887   0        not timed        1,086       none   4.742
+                            four banks
+                            [10]_
+   ``route_b4``             SIGNOFF PASS,    +0.879   0        +0.065           1,358 [3]_  0      4.742
+                            four banks
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -57,6 +62,9 @@ tree is built.
    items that sign-off cannot judge for an unchanged ECO layout stay in
    ``signoff/pending``.
 .. [9] Incremental route of the 7 nets on the two resized cells.
+.. [10] The overflow is in tracks over the held-back capacity, from a scratch global route of the
+   clock-tree database; the flow's own first global route of the same
+   floorplan gives 1,358.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
@@ -64,8 +72,9 @@ fan-out and no repair, at four banks. DRC is not run before routing.
 ``lane_registers`` and ``handoff_corners`` record checks of the project's
 own rather than layouts, so they have no row. ``extraction`` compares the
 flow's parasitic extraction with sign-off's on a routed layout that it does
-not change, so it has none either. ``lane_handshake`` is the
-mutant run recorded in ``mutants.rst``.
+not change, so it has none either. ``lane_handshake`` and ``bench_banks``
+are mutant runs recorded in ``mutants.rst``. ``handoff_residue`` compares the
+hand-off views' timing with sign-off's and changes no layout.
 
 ``route_congestion`` measures the routed layout of ``cell_liberty`` without
 changing it, so it has no row. It draws the global-route congestion and

@@ -85,3 +85,55 @@ from the real flag. The probe was not repeated for ``lane_handshake``. The
 argument rests on the pool and the bank alone, which the lane change did not
 touch. Sign-off's own proof of these three did not finish within its time
 limit, so it keeps listing them as survivors; the bars pass with them.
+
+Four banks
+----------
+
+The testbench was then brought to the bank count, with new cases for bank
+select modulo the count, the crossbar's credits, the pool's arbitration and
+the report multiplexer's sources (run ``bench_banks``). The same groups ran
+on both levels with six threads::
+
+   signoff run signoff/zaffre_rda.toml --only lock,design,bench,coverage,mutants -j 6
+   signoff run signoff/zaffre_rda_b4.toml --only lock,design,bench,coverage,mutants -j 6
+
+At three banks the draw is that of release 1.2 and gives its counts and its
+three survivors. At four banks the draw differs, because the netlist does.
+
+.. table:: Mutant check, run ``bench_banks``
+
+   ================================  ==============  ==============
+   figure                            three banks     four banks
+   ================================  ==============  ==============
+   caught, all modules (bar 85%)     28 of 30        27 of 30
+   caught, control logic (bar 70%)   19 of 20        19 of 20
+   proved equivalent by sign-off     2               3
+   set aside by rule and redrawn     15              15
+   verdict                           pass            pass
+   ================================  ==============  ==============
+
+Lines from the four-bank run::
+
+   PASS  mutants      2 of 2 items passed, 119 s
+           note: survivor 19 (all): rtl/rda_pool.v:191: bit 7 of the value after 'table_hit_link = table_hit_link | table_link[slot];' inverted ...
+           note: survivor 30 (all): rtl/rda_pool.v:301: the value after 'end else if (next_hop) begin' inverted in 'if (start_walk) begin' ...
+           note: survivor 32 (all): rtl/rda_merge.v:51: '~entry_empty' stuck at 1, in the logic of u_pool.u_merge.match
+           note: survivor 94 (control): rtl/rda_pool.v:347: '~chain_listed & table_free[slot]' stuck at 1 ...
+
+Survivors 19, 30 and 94 make the same changes as 17, 30 and 93 at three
+banks. The argument above rests on each bank having as many pending-table
+slots as pool credits, which holds at any bank count. The slot that
+survivors 19 and 94 hit in the four-bank netlist was not traced.
+
+Survivor 32 is new. It lets the pool's merge match an empty entry. The
+pool merges only into the newest result it wrote or into a hop that it read
+through a link, and it writes a pool entry only when it allocates (the
+record alone, with its die bit set) or merges (the dies of both), so every
+entry that it can reach holds at least one die. A link is written only
+after its entry, and a flush frees entries without erasing them, so no walk
+reaches an entry that was never written. A probe outside the testbench,
+bound into the pool of a four-bank build, counted the cycles in which the
+pool uses the match (every compare cycle, and every start cycle on the
+chain of the newest result) and those among them with an empty entry. Over
+the twelve runs the pool used the match in 45,854 cycles, in none of them
+with an empty entry. No test can catch the mutant, and it stays listed.
