@@ -46,6 +46,13 @@ tree is built.
                             [10]_
    ``route_b4``             SIGNOFF PASS,    +0.879   0        +0.065           1,358 [3]_  0      4.742
                             four banks
+   ``release_2_0``          SIGNOFF PASS     +0.684   0        +0.050           1,977 [3]_  0      3.948
+                            115, 125 MHz,
+                            OPEN 120 MHz
+                            [8]_, clean
+                            clone
+   ``release_2_0``,         SIGNOFF PASS,    +0.879   0        +0.065           1,358 [3]_  0      4.742
+   four banks               clean clone
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
