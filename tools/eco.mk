@@ -2,9 +2,10 @@
 
 ECO_DIR ?= $(BUILD)/eco
 ECO_125_DIR ?= $(BUILD)/eco_125
+ECO_128_DIR ?= $(BUILD)/eco_128
 ECO_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
 
-.PHONY: eco eco-125
+.PHONY: eco eco-125 eco-128
 
 # One round: $(1) revision folder, $(2) period, $(3) round, $(4) folder and $(5) stage that it starts from
 define eco_round
@@ -36,3 +37,14 @@ $(eval $(call eco_round,$(ECO_125_DIR),8.00,1,$(LAYOUT_DIR),final))
 $(eval $(call eco_final,$(ECO_125_DIR),1))
 
 eco-125: $(ECO_125_DIR)/final.odb
+
+# 128 MHz grade of the four-bank derivative, made in the derivative's build folder: make b4-eco-128
+ifeq ($(BANK_COUNT),4)
+$(eval $(call eco_round,$(ECO_128_DIR),7.81,1,$(LAYOUT_DIR),final))
+$(eval $(call eco_final,$(ECO_128_DIR),1))
+
+eco-128: $(ECO_128_DIR)/final.odb
+else
+eco-128:
+	@echo "eco: the 128 MHz grade belongs to the four-bank derivative: make b4-eco-128"; exit 1
+endif
