@@ -39,13 +39,26 @@ proc report_round {label spef} {
                 [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
                 [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
         }
+        report_classes "$label, $mode mode" 1.0
     }
 }
 
 # Name the class of a path by its ends
 proc path_class {start end} {
+    if {[regexp {^gen_bank\[\d+\]\.u_mem\w*\.u_macro/} $start]} {
+        return "SRAM read of the banks"
+    }
+    if {[regexp {^u_(pool|free)_mem\w*\.u_macro/} $start]} {
+        return "SRAM read of the pool and free list"
+    }
     if {[regexp {u_\w*mem\w*\.u_macro/} $start]} {
-        return "SRAM read"
+        return "SRAM read of the report FIFO"
+    }
+    if {[regexp {u_\w*mem\w*\.u_macro/} $end]} {
+        return "SRAM address and write data"
+    }
+    if {[regexp {^gen_bank\[\d+\]\.} $start] && [regexp {^u_pool\.} $end]} {
+        return "bank to pool"
     }
     foreach {pattern class} {
         {^u_report_mux\.fifo_wr_data} "report multiplexer into FIFO write data"
@@ -100,6 +113,9 @@ proc report_classes {label window} {
         dict set classes $class [lreplace [dict get $classes $class] 0 1 \
             [expr {$inside + ($slack < $::setup_margin)}] [expr {$failing + ($slack < 0)}]]
     }
+    if {[dict size $classes] == 0} {
+        puts [format "eco: round %s, %s: no setup endpoint within %.2f ns of the margin" $::round $label $window]
+    }
     dict for {class figures} $classes {
         lassign $figures inside failing worst stages slowest skew start end
         puts [format "eco: round %s, %s, %s: %d endpoints inside %.2f ns, %d failing, worst %.3f ns over %d stages, slowest %s at %.3f ns, %s, %s to %s" \
@@ -113,7 +129,6 @@ proc is_fill {inst} {
 
 report_round start $start_spef
 puts "eco: round $round from [file join $start_dir $start_stage].odb, core_clk at [get_property [get_clocks core_clk] period] ns"
-report_classes start 0.5
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
     > [file join $reports round${round}_start_setup.txt]
 
@@ -250,7 +265,6 @@ extract_layout
 write_spef [file join $eco_dir round$round.spef]
 write_corner_spefs [file join $eco_dir round$round.spef]
 report_round extracted [file join $eco_dir round$round.spef]
-report_classes extracted 0.5
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
     > [file join $reports round${round}_setup.txt]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 -fields {slew cap fanout} \
