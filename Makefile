@@ -24,6 +24,8 @@ help:
 	@echo "make b4-TARGET  any flow target on the four-bank derivative, into $(BUILD)/b4 (b4-synth, b4-place, b4-route, b4-gds)"
 	@echo "make signoff-b4 the derivative to GDS, its sign-off, own checks and views; function-b4, checks-b4, views-b4, release-b4"
 	@echo "make bench-b4   the testbench runs at four banks; latency-b4 and latency-b4-fault the write-latency check"
+	@echo "make b4-eco-128 the derivative's 128 MHz timing ECO rounds into $(BUILD)/b4/eco_128; b4-eco-128-gds, b4-eco-128-check"
+	@echo "make signoff-b4-128  the 128 MHz grade's rounds, checks, sign-off and views; views-b4-128, release-b4-128"
 	@echo "make integration-tables RUN=NAME  latency and port tables of doc/integration.rst from HANDOFF_DIR"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
@@ -78,7 +80,8 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Everything that CI runs, each step reported, with a count at the end
-CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault bench-b4 latency-b4
+CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault \
+           bench-b4 latency-b4 b4-synth b4-place b4-early function-b4
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \
@@ -102,8 +105,9 @@ signoff:
 	signoff run $(ECO_125_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_125
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-b4
+	$(MAKE) --no-print-directory signoff-b4-128
 
-# Release bars of the base, both revisions and the four-bank derivative, on the layouts that make signoff built
+# Release bars of the base, both revisions, the four-bank derivative and its 128 MHz grade, on the layouts that make signoff built
 # Each run is made, so that a failing one does not hide the verdicts of the others.
 release:
 	@failed=0; \
@@ -111,6 +115,7 @@ release:
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco || failed=1; \
 	signoff run $(ECO_125_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco_125 || failed=1; \
 	$(MAKE) --no-print-directory release-b4 || failed=1; \
+	$(MAKE) --no-print-directory release-b4-128 || failed=1; \
 	test $$failed -eq 0
 
 # Hand-off views of the base and both revisions; views-b4 writes the derivative's

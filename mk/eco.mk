@@ -2,10 +2,12 @@
 
 ECO_DIR ?= $(BUILD)/eco
 ECO_125_DIR ?= $(BUILD)/eco_125
+ECO_128_DIR ?= $(BUILD)/eco_128
 ECO_SIGNOFF_CONFIG = signoff/zaffre_rda_120.toml
 ECO_125_SIGNOFF_CONFIG = signoff/zaffre_rda_125.toml
 
-.PHONY: eco-gds eco-check signoff-eco eco-125-gds eco-125-check signoff-eco-125 eco-125-picture
+.PHONY: eco-gds eco-check signoff-eco eco-125-gds eco-125-check signoff-eco-125 eco-125-picture \
+        eco-128-gds eco-128-check eco-128-picture
 
 # Stream a revision's layout: $(1) revision folder
 define eco_stream
@@ -17,6 +19,7 @@ endef
 
 $(eval $(call eco_stream,$(ECO_DIR)))
 $(eval $(call eco_stream,$(ECO_125_DIR)))
+$(eval $(call eco_stream,$(ECO_128_DIR)))
 
 # 120 MHz revision
 eco-gds: $(ECO_DIR)/final.gds
@@ -37,10 +40,23 @@ eco-125-check: $(ECO_125_DIR)/final.def
 signoff-eco-125: $(ECO_125_DIR)/final.gds
 	signoff run $(ECO_125_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_125
 
-# Picture of the revision with the cells that its rounds added, resized or moved
+# 128 MHz grade of the four-bank derivative, in its build folder: make b4-eco-128-gds b4-eco-128-check
+eco-128-gds: $(ECO_128_DIR)/final.gds
+
+eco-128-check: $(ECO_128_DIR)/final.def
+	python3 eco/check_eco.py --start $(LAYOUT_DIR)/final.def --final $(ECO_128_DIR)/final.def --limit-pct 5
+
+# Picture of a revision with the cells that its rounds added, resized or moved: $(1) revision folder, $(2) name
 # OpenROAD draws it, since the router draws none.
-eco-125-picture: $(ECO_125_DIR)/final.def flow/picture.tcl
-	cat $(ECO_125_DIR)/reports/round*_changed.txt > $(ECO_125_DIR)/reports/changed.txt
-	LAYOUT_DIR=$(ECO_125_DIR) PICTURE_STAGE=final PICTURE_MARK=$(ECO_125_DIR)/reports/changed.txt \
-	    PICTURE=$(ECO_125_DIR)/reports/eco_125.png PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+define eco_picture
+	cat $(1)/reports/round*_changed.txt > $(1)/reports/changed.txt
+	LAYOUT_DIR=$(1) PICTURE_STAGE=final PICTURE_MARK=$(1)/reports/changed.txt \
+	    PICTURE=$(1)/reports/$(2).png PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl
+endef
+
+eco-125-picture: $(ECO_125_DIR)/final.def flow/picture.tcl
+	$(call eco_picture,$(ECO_125_DIR),eco_125)
+
+eco-128-picture: $(ECO_128_DIR)/final.def flow/picture.tcl
+	$(call eco_picture,$(ECO_128_DIR),eco_b4_128)

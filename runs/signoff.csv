@@ -68,3 +68,21 @@ zaffre_rda_b4,setup_slack_ns,0.879218
 zaffre_rda_b4,synth_cells,41939
 zaffre_rda_b4,timed_endpoints,40332
 zaffre_rda_b4,wire_length_um,4.02081e+06
+zaffre_rda_b4_128,bench_detections_per_cycle,2
+zaffre_rda_b4_128,bench_hot_bucket_per_cycle,1
+zaffre_rda_b4_128,bench_pool_hot_per_cycle,0.5
+zaffre_rda_b4_128,bench_random_accepted_per_cycle,0.217
+zaffre_rda_b4_128,cell_area_um2,1.01419e+06
+zaffre_rda_b4_128,core_area_um2,4.74187e+06
+zaffre_rda_b4_128,die_area_um2,4.83691e+06
+zaffre_rda_b4_128,eco_changed_share,0.000261175
+zaffre_rda_b4_128,excepted_endpoints,80
+zaffre_rda_b4_128,exceptions,9
+zaffre_rda_b4_128,hold_slack_ns,0.06527
+zaffre_rda_b4_128,max_delays_ns,8
+zaffre_rda_b4_128,period_ns,7.81
+zaffre_rda_b4_128,power_mw,92.9026
+zaffre_rda_b4_128,setup_slack_ns,0.153145
+zaffre_rda_b4_128,synth_cells,53604
+zaffre_rda_b4_128,timed_endpoints,40332
+zaffre_rda_b4_128,wire_length_um,4.02083e+06
