@@ -116,7 +116,8 @@ it follows the bank count.
    =========================  ========================================================
    ``bank_pool_b3``           ``BANK_COUNT=3``
    ``bank_pool_b4``           ``BANK_COUNT=4``
-   ``bank_pool_loaded_b4``    ``BANK_COUNT=4 RECORD_LIMIT=8 BUCKET_COUNT=1 PRELOAD=1``
+   ``bank_pool_loaded_b4``    ``BANK_COUNT=4 RECORD_LIMIT=8 BUCKET_COUNT=1 PRELOAD=1
+                              POOL_CREDITS=1``
    =========================  ========================================================
 
 You choose the bank counts with ``MODEL_BANKS`` (default ``3 4``) and
@@ -137,16 +138,21 @@ credit out at once, found no such state among the 3,640,515 states of
 ``bank_pool_b4``.
 
 The loaded copy gives every bank one bucket, which starts with a record of box
-A. These records are logged as issued, so the reference replays them too, and
-one record a bank is left to issue. ``RECORD_LIMIT`` is twice the bank
-count, and the start state fails when the preload leaves fewer records than
-banks. Every bank can then have a message waiting at the pool at once. With
-two pool entries the first two requests that need an entry allocate, and a
-later one is dropped while every other bank still has a pool credit out.
-Probes showed both cases reached (see `Seen to fail`_). With four pool entries
-(``ENTRY_COUNT=4`` added to ``MODEL_LOADED_SET``) every bank can allocate, but
-the run takes far longer than the target's limit, so it is not part of the
-target. It was run once with a limit of 1200 s (see `Results`_).
+A, and one pool credit. These records are logged as issued, so the reference
+replays them too, and one record a bank is left to issue. ``RECORD_LIMIT`` is
+twice the bank count, and the start state fails when the preload leaves fewer
+records than banks. Every bank can then have a message waiting at the pool at
+once. With two pool entries the first two requests that need an entry
+allocate, and a later one is dropped while every other bank still has its pool
+credit out. Probes showed both cases reached (see `Seen to fail`_).
+
+The loaded copy first kept two pool credits a bank and took 267 s of the
+300 s limit, so it was cut to one credit a bank (see `Results`_ for the cuts
+that were tried, and `What the models leave out`_ for what this one loses).
+With four pool entries and two credits a bank (``ENTRY_COUNT=4`` in place of
+``POOL_CREDITS=1``) every bank can allocate, but the run takes far longer than
+the target's limit, so it is not part of the target. It was run once with a
+limit of 1200 s.
 
 The counts that were checked cover four banks for the following reasons. The
 model names a bank only as a scalarset value. Each bank's buckets, channels,
@@ -241,11 +247,29 @@ What the models leave out
   three entries with six records was tried and did not finish in 7 minutes
   (over 22 million states), so the pool was cut to two entries, which still
   reaches a drop.
-* The loaded copy has one bucket a bank, so no bank there has two chains.
-  With one record a bank left to issue, a bank sends two requests only when
-  another bank sends none, so a bank with two requests in flight meets at most
-  two other requesting banks. Two banks that each have two requests in flight
-  need six records and are in no copy, nor in the model itself.
+* The loaded copy has one bucket and one pool credit a bank, so no bank there
+  has two chains or more than one message at the pool. A bank issues no record
+  while its credit is out, that is until its request ends at the pool or the
+  pool has taken the acknowledgement of the entry that the request allocated,
+  which also retires the bank's pending-link entry. The copy therefore never
+  has a request that finds its chain in the pending-link table, a message
+  queued behind another of its bank, or a link update applied while the bank's
+  next request waits, and the table holds at most one entry a bank. A probe
+  that fails when a request finds its chain listed was reached after 1,109
+  states in the copy with two credits a bank and not reached in all 2,467,009
+  states of the copy with one. These cases are checked in ``bank_pool``,
+  ``bank_pool_b3`` and ``bank_pool_b4``, with two credits a bank and at most
+  two requesting banks.
+* Compared with the copy that had two credits a bank, the loaded copy no
+  longer checks a bank with two requests in flight beside up to two other
+  requesting banks, nor a pool report that waits while three banks have a
+  credit out, because that needs the reporting bank to merge into its new
+  entry before its acknowledgement is taken. A probe for that report was
+  reached after 40,532 states with two credits and not reached in all
+  2,467,009 states with one, where a pool report that waits while two banks
+  have a credit out is still reached (326,241 states). Two banks that each
+  have two requests in flight need six records and are in no copy, nor in the
+  model itself.
 * The pipeline model leaves out report credits, because a report stall holds
   the queue as a pool-credit stall does, and it checks no deadlock caused by a
   pool that never answers. A liveness property (the bank always drains back to
@@ -259,27 +283,55 @@ What the models leave out
 Results
 -------
 
-The figures are from the last run of ``make -f mk/model.mk model`` with 2
-threads.
+The figures are from the last run of ``make -f mk/model.mk model`` on this
+machine with 2 threads, with the loaded copy at one pool credit a bank.
 
 .. table:: Last run
 
    =========================  ==========  ============  ======  ==========
    model                      states      rules fired   time    result
    =========================  ==========  ============  ======  ==========
-   ``bank_pool``              1,709,211   3,121,812     32 s    no error
-   ``bank_pipeline``          4,066,542   25,169,892    65 s    no error
-   ``bank_pool_b3``           3,321,341   6,036,622     104 s   no error
-   ``bank_pool_b4``           3,640,515   7,103,628     196 s   no error
-   ``bank_pool_loaded_b4``    5,210,009   13,210,800    283 s   no error
+   ``bank_pool``              1,709,211   3,121,812     33 s    no error
+   ``bank_pipeline``          4,066,542   25,169,892    68 s    no error
+   ``bank_pool_b3``           3,321,341   6,036,622     106 s   no error
+   ``bank_pool_b4``           3,640,515   7,103,628     189 s   no error
+   ``bank_pool_loaded_b4``    2,467,009   5,767,584     80 s    no error
    =========================  ==========  ============  ======  ==========
 
-``bank_pool_loaded_b4`` ends close to the 300 s limit, and its time depends
-on the other jobs on the machine, so a busy machine can fail it on time.
+The loaded copy was cut by its constants alone. Each cut below was run with
+``make -f mk/model.mk model-bank_pool_loaded_b4``, 2 threads and
+``MODEL_LOADED_SET`` set to ``BUCKET_COUNT=1 PRELOAD=1`` and the constants
+shown, two runs at a time on this machine, so the times are longer than in a
+run of the whole target. Every run that finished found no error.
 
-The loaded copy with four pool entries, run once with 2 threads and a limit
-of 1200 s, explored 11,952,665 states and fired 30,607,392 rules in 839 s
-with no error.
+.. table:: Cuts of the loaded copy
+
+   ==================================  ============  ========  ==============================================
+   constants added                     states        time      what the copy no longer checks
+   ==================================  ============  ========  ==============================================
+   none (two pool credits a bank)      5,210,009     267 s     nothing
+   ``POOL_CREDITS=1``                  2,467,009     89 s      a bank with two messages at the pool
+   ``ENTRY_COUNT=1``                   1,969,009     94 s      a second allocation, so a chain of two pool
+                                                               entries or two pending-link entries
+   ``CONFIRM_COUNT=3``                 3,086,585     150 s     an entry confirmed at its second record
+   ``POOL_CREDITS=1 ENTRY_COUNT=3``    4,797,649     213 s     a bank with two messages at the pool
+   ``POOL_CREDITS=1 RECORD_LIMIT=9``   over          over      not finished
+                                       10,840,000    300 s
+   ==================================  ============  ========  ==============================================
+
+``POOL_CREDITS=1`` was kept. It still has every bank at the pool at once, two
+allocations, a drop while every other bank has a credit out and pool reports
+that stall requests, and what it loses is a bank's own second message, which
+the copies with two credits check at two requesting banks. ``ENTRY_COUNT=1``
+runs as fast but allocates once, so the pending-link table never holds two
+banks' entries. ``CONFIRM_COUNT=3`` fits the limit with less margin, and it
+moves every report one record later, so the pool reports only after three
+records of one bank. The two cuts that add an entry or a record back were too
+slow for a clear margin.
+
+The loaded copy with two pool credits a bank and four pool entries, run once
+with 2 threads and a limit of 1200 s, explored 11,952,665 states and fired
+30,607,392 rules in 839 s with no error.
 
 The first pipeline model let the sweep check the idle flags on the first edge
 after the flush handshake. It failed with "table clear under an operation in
@@ -333,9 +385,9 @@ run with the order in which the two threads meet it.
    ``bank_pool``              probe: record dropped                       reached                                               65,665
    ``bank_pool``              probe: request link older than the table    reached                                               15,070
    ``bank_pool_loaded_b4``    ``RECORD_LIMIT=7``                          preload leaves fewer records than banks               0
-   ``bank_pool_loaded_b4``    probe: every bank has a message at the      reached                                               2,353
+   ``bank_pool_loaded_b4``    probe: every bank has a message at the      reached                                               4,378
                               pool
-   ``bank_pool_loaded_b4``    probe: drop while every other bank has a    reached                                               420,033
+   ``bank_pool_loaded_b4``    probe: drop while every other bank has a    reached                                               31,596
                               pool credit out
    ``bank_pipeline``          bypass over the two newest results          merge took read data from a read that met a write     70,047
    ``bank_pipeline``          link update not written back                a settled bucket holds its newest value               653

@@ -8,9 +8,11 @@ MODEL_SECONDS  ?= 300
 # The message model is also checked at these bank counts, as copies with
 # BANK_COUNT replaced. A loaded copy starts every bucket with a record and
 # issues one more record a bank, so that every bank can reach the pool.
+# A loaded copy gives each bank one pool credit, because with two the
+# four-bank copy ran close to MODEL_SECONDS.
 MODEL_BANKS        ?= 3 4
 MODEL_LOADED_BANKS ?= 4
-MODEL_LOADED_SET   ?= BUCKET_COUNT=1 PRELOAD=1
+MODEL_LOADED_SET   ?= BUCKET_COUNT=1 PRELOAD=1 POOL_CREDITS=1
 
 MODEL_COPIES := $(MODEL_BANKS:%=bank_pool_b%) $(MODEL_LOADED_BANKS:%=bank_pool_loaded_b%)
 MODEL_NAMES  := bank_pool bank_pipeline $(MODEL_COPIES)
