@@ -53,6 +53,9 @@ tree is built.
                             clone
    ``release_2_0``,         SIGNOFF PASS,    +0.879   0        +0.065           1,358 [3]_  0      4.742
    four banks               clean clone
+   ``eco_b4_128``           SIGNOFF PASS     +0.153   0        +0.065           none [11]_  0      4.742
+                            at 7.81 ns,
+                            four banks
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -72,6 +75,7 @@ tree is built.
 .. [10] The overflow is in tracks over the held-back capacity, from a scratch global route of the
    clock-tree database; the flow's own first global route of the same
    floorplan gives 1,358.
+.. [11] Incremental route of the 30 nets on the 14 resized cells.
 
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
@@ -86,3 +90,29 @@ hand-off views' timing with sign-off's and changes no layout.
 ``route_congestion`` measures the routed layout of ``cell_liberty`` without
 changing it, so it has no row. It draws the global-route congestion and
 counts the tracks that detailed routing left free across the east spine.
+
+CI
+--
+
+``.ci/run`` runs ``make ci`` on a clean clone. Since the derivative's
+synthesis, placement, early constraint check and function groups joined it,
+a run on commit ``5daeb50`` with an empty ``HOME`` passed 19 steps, whose
+own times add up to 493 s (8.2 minutes), against CI's 20 minutes.
+
+.. table:: CI steps on commit ``5daeb50``, seconds
+
+   ===============================================  =====
+   steps                                            time
+   ===============================================  =====
+   ``function`` (lock, design, bench, coverage,     117
+   mutants at three banks)
+   ``synth``, ``layout-gate``, ``place``,           62
+   ``eqcheck-place``, ``lane-registers``,
+   ``early``, ``check-floorplan``
+   ``scan-sim``, ``xcheck``, ``xcheck-netlist``,    56
+   ``latency``, ``latency-fault``
+   ``bench-b4``, ``latency-b4``                     67
+   ``b4-synth``, ``b4-place``                       40
+   ``b4-early``                                     35
+   ``function-b4``                                  116
+   ===============================================  =====
