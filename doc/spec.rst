@@ -668,6 +668,62 @@ cell by cell, and has the 8.33 ns period and the 5% share as goals. The
 project's own ECO check holds the macros, the pins and the die to the frozen
 layout, and counts moved instances into the 5% as well.
 
+128 MHz grade of the four-bank derivative
+-----------------------------------------
+
+The four-bank derivative gets a 128 MHz grade (7.81 ns, 256 million
+detections a second at two a cycle) by the same ECO rules, from its own
+frozen, routed 115 MHz database. The lane budgets are 65% of 7.81 ns
+(5.08 ns), and the locked setup uncertainty of 0.261 ns is above 3% of the
+period. The grade is bounded by the registered read of the SRAMs, because an
+ECO can size and buffer the path after the macro but cannot change the
+macro's clock-to-output time or the frozen clock tree.
+
+.. table:: Clock to read data of the macros at the routed derivative's clock slews (36 to 84 ps) and read loads (3.6 to 47 fF), ns
+
+   =========================  ==========  =============  =============  =============
+   macro                      read port   slow           typical        fast
+   =========================  ==========  =============  =============  =============
+   bank and pool, 512x32      A           6.46 to 6.65   3.85 to 3.97   2.36 to 2.43
+   two-port
+   free list, 512x16          A           6.20 to 6.35   3.72 to 3.80   2.29 to 2.34
+   single-port
+   report FIFO, 256x32        B           5.18 to 5.38   3.00 to 3.12   1.89 to 1.96
+   two-port                   (rpt_clk)
+   =========================  ==========  =============  =============  =============
+
+The figures are the macros' Liberty tables (``cell_rise`` and ``cell_fall``
+of the read data against the read clock) at the slews and loads of the slow
+extraction. The typical and fast columns are read at the same slews and
+loads, so they are estimates, since only the slow and fast corners are
+extracted. With the 5% late derate on the launch clock, the macro and the
+data, and the 5% early derate on the capture clock, a bank read counts as
+6.90 to 6.98 ns at the slow corner. The clock tree feeds the macros' clock
+pins about 0.39 ns before the read-data registers, and after the derates and
+the pessimism removal a read gains 0.16 to 0.31 ns from it.
+
+A read reaches zero slack at the period that equals the macro's clock
+arrival, the derated access time, the delay of the wire and any buffer to
+the register, the register's setup and the 0.261 ns uncertainty, less the
+register's clock arrival and the pessimism removal. Timed so on the routed
+derivative of release 2.0 at 8.70 ns (a timing session on the ``route_b4``
+database with its slow extraction, outside the flow), the worst bank read (``gen_bank[0].u_mem_lo``, 1.540
++ 6.941 + 0.371 + 0.424 + 0.261 - 1.749 - 0.071 ns) reaches zero at
+7.72 ns, the worst pool read at 7.48 ns and the free-list read at 7.26 ns.
+At 7.81 ns they keep +0.09, +0.33 and +0.55 ns before any ECO. The bank read
+loses 0.36 ns in a ``buf_1`` between the pin and the register, and read bits
+wired straight to their register reach zero at 6.92 to 7.33 ns, which is the
+ceiling that an ECO on this tree can approach. The report FIFO reads on
+``rpt_clk`` and does not bound the core clock. After the grade's round,
+which sized that buffer, the worst bank read keeps +0.178 ns at 7.81 ns
+(``eco_b4_128``), so 7.81 ns is the fastest round grade whose bank read keeps
+the ECO's setup margin of 0.15 ns.
+
+The macro views require a high pulse of at least 0.40 ns on the clock at
+the slow corner (0.21 ns typical, 0.12 ns fast) and give no low-pulse limit
+and no minimum period. At 7.81 ns the narrowest high pulse at a macro clock
+pin is 3.86 ns.
+
 Derived sizes
 -------------
 
