@@ -151,8 +151,9 @@ The loaded copy first kept two pool credits a bank and took 267 s of the
 that were tried, and `What the models leave out`_ for what this one loses).
 With four pool entries and two credits a bank (``ENTRY_COUNT=4`` in place of
 ``POOL_CREDITS=1``) every bank can allocate, but the run takes far longer than
-the target's limit, so it is not part of the target. It was run once with a
-limit of 1200 s.
+the target's limit, so it is not part of the target. It was run once with 2
+threads and a limit of 1200 s, and explored 11,952,665 states and fired
+30,607,392 rules in 839 s with no error.
 
 The counts that were checked cover four banks for the following reasons. The
 model names a bank only as a scalarset value. Each bank's buckets, channels,
