@@ -56,6 +56,16 @@ tree is built.
    ``eco_b4_128``           SIGNOFF PASS     +0.153   0        +0.065           none [11]_  0      4.742
                             at 7.81 ns,
                             four banks
+   ``release_2_1``          SIGNOFF PASS     +0.684   0        +0.050           1,977 [3]_  0      3.948
+                            115, 125 MHz,
+                            OPEN 120 MHz
+                            [8]_, clean
+                            clone
+   ``release_2_1``,         SIGNOFF PASS,    +0.879   0        +0.065           1,358 [3]_  0      4.742
+   four banks               clean clone
+   ``release_2_1``,         SIGNOFF PASS     +0.153   0        +0.065           none [11]_  0      4.742
+   128 MHz grade            at 7.81 ns,
+                            clean clone
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
