@@ -8,7 +8,7 @@ LAYOUT_NETLIST ?= $(BUILD)/synth/zaffre_rda.v
 LAYOUT_SDC ?= constraints/zaffre_rda.sdc
 LAYPNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
-             BANK_COUNT=$(BANK_COUNT) THREADS=$(LAYOUT_THREADS)
+             BANK_COUNT=$(BANK_COUNT) LEVEL=$(LEVEL) THREADS=$(LAYOUT_THREADS)
 
 .PHONY: floorplan place layout-gate check-floorplan layout-picture cts route gds clock-report congestion spare-tracks timing-classes
 
@@ -22,7 +22,7 @@ define layout_stage
 endef
 
 # Floorplan, macros, pins, scan flops and power grid
-$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) flow/config.tcl flow/floorplan.tcl
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) flow/config.tcl flow/floorplan.tcl flow/gate_groups.tcl
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/macros.odb: $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl

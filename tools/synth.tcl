@@ -55,6 +55,21 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Gate the clocks of enabled registers in the low-power level
+# Enables that come from the pool's own merge_match in the same cycle keep their multiplexers, since
+# the gate's earlier clock would take that time from the merge loop. Lane and report pin registers,
+# synchronizer stages and reset registers stay on the free clock. Sets under 16 bits keep theirs too.
+if {[info exists env(CLOCK_GATING)] && $env(CLOCK_GATING) ne ""} {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 16 -except {
+        u_pool.cur_bank u_pool.cur_item u_pool.hop_index u_pool.seen_same_key
+        u_pool.last_body u_pool.last_bank u_pool.last_bucket u_pool.last_index
+        u_pool.source_dies u_pool.source_peak u_pool.table_bucket u_pool.table_link
+        u_pool.update_bucket_q u_pool.update_index_q
+        u_ingress*.pin_* u_report_fifo.out_* u_report_fifo.u_*_sync.* u_report_fifo.rst_pin_q core_rst_pin_q
+    }
+    puts "synth: clock gating on"
+}
+
 # Synthesize, keeping the inner stages for the equivalence check
 file delete -force $out/stages
 synthesize -stages $out/stages

@@ -20,7 +20,7 @@ SLOW_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_L
 synth: $(SYNTH_DIR)/zaffre_rda.v
 
 # Rebuild when the bank count or the period changes, since no file shows them
-SYNTH_SETTINGS = BANK_COUNT=$(BANK_COUNT) CORE_PERIOD=$(CORE_PERIOD)
+SYNTH_SETTINGS = BANK_COUNT=$(BANK_COUNT) CORE_PERIOD=$(CORE_PERIOD)$(if $(CLOCK_GATING), CLOCK_GATING=$(CLOCK_GATING))
 
 $(SYNTH_DIR)/settings: synth-settings
 	mkdir -p $(SYNTH_DIR)
@@ -29,7 +29,7 @@ $(SYNTH_DIR)/settings: synth-settings
 $(SYNTH_DIR)/zaffre_rda.v: $(RTL_FILES) constraints/zaffre_rda.sdc tools/synth.tcl $(SYNTH_DIR)/settings
 	mkdir -p $(SYNTH_DIR)
 	@echo "synth: log in $(SYNTH_DIR)/synth.log"
-	BANK_COUNT=$(BANK_COUNT) gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) \
+	BANK_COUNT=$(BANK_COUNT) CLOCK_GATING=$(CLOCK_GATING) gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/counts.txt
@@ -55,6 +55,7 @@ define eqcheck_job
 	    "budget_wall_s: $(EQCHECK_WALL_S)" \
 	    "report_json: 'report.json'" \
 	    "log_file: 'eqcheck.log'" \
+	    $(if $(CLOCK_GATING),"clock_gates: as_enables") \
 	    $(4) > $(1)/job.yaml
 endef
 
