@@ -46,6 +46,7 @@ include mk/model.mk
 -include mk/scan.mk
 -include mk/integration.mk
 -include mk/b4.mk
+-include mk/b4_lp.mk
 -include tools/xcheck.mk
 
 # Testbench in Verilator, one run for each entry of the design file, with its defines

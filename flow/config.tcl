@@ -14,6 +14,7 @@ set netlist [setting NETLIST build/synth/zaffre_rda.v]
 set sdc_file [setting SDC constraints/zaffre_rda.sdc]
 set layout_dir [setting LAYOUT_DIR build/layout]
 set bank_count [setting BANK_COUNT 3]
+set level [setting LEVEL [expr {$bank_count == 3 ? "zaffre_rda" : "zaffre_rda_b$bank_count"}]]
 set thread_count [setting THREADS 8]
 file mkdir $layout_dir
 
@@ -51,6 +52,13 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set clock_gate_master sg13g2_slgcp_1
+
+# Register bits behind one clock gate
+# Synthesis splits each enabled set into gates of eight bits at most, one gate for each leaf of the
+# tree. The low-power level joins the gates of one enable into gates of up to 32 bits, with a tree below
+# each, so that fewer gates load the free tree. Zero leaves the gates as synthesized.
+set gate_group_levels {zaffre_rda_b4_lp 32}
+set gate_group_bits [expr {[dict exists $gate_group_levels $level] ? [dict get $gate_group_levels $level] : 0}]
 set tie_low_master sg13g2_tielo
 set tie_high_master sg13g2_tiehi
 
@@ -58,21 +66,21 @@ set tie_high_master sg13g2_tiehi
 set start_utilization 0.53
 set aspect_ratio 1.6
 
-# Outline and channels frozen at each bank count's netlist freeze
+# Outline and channels frozen at each level's netlist freeze
 # The floorplan derives them from the synthesized cell areas, which move with every netlist. The
 # outline, macro placement, pins and clock roots stay as first drawn (three banks with release 1.0,
-# four with release 2.0), so these sizes stand. A bank count without an entry takes the derived sizes.
+# four with release 2.0), so these sizes stand. A level without an entry takes the derived sizes.
 set frozen_floorplans {
-    3 {
+    zaffre_rda {
         core_width 1570.56 core_height 2513.70
         bank_channel 180.38 pool_channel 267.32 fifo_channel 81.38
     }
-    4 {
+    zaffre_rda_b4 {
         core_width 1720.80 core_height 2755.62
         bank_channel 180.38 pool_channel 331.58 fifo_channel 81.38
     }
 }
-set frozen_floorplan [expr {[dict exists $frozen_floorplans $bank_count] ? [dict get $frozen_floorplans $bank_count] : {}}]
+set frozen_floorplan [expr {[dict exists $frozen_floorplans $level] ? [dict get $frozen_floorplans $level] : {}}]
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_name CoreSite

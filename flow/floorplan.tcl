@@ -13,8 +13,14 @@ read_libraries
 read_verilog $netlist
 link_design $design
 
-# Sum the synthesized cell and macro areas
 set block [ord::get_db_block]
+
+# Join the clock gates of each enable into larger groups
+if {$gate_group_bits > 0} {
+    source [file join [file dirname [info script]] gate_groups.tcl]
+}
+
+# Sum the synthesized cell and macro areas
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
@@ -61,7 +67,7 @@ if {[dict exists $frozen_floorplan core_width]} {
     set core_width [dict get $frozen_floorplan core_width]
     set core_height [dict get $frozen_floorplan core_height]
 } else {
-    puts "floorplan: no outline frozen for BANK_COUNT = $bank_count, the derived one stands"
+    puts "floorplan: no outline frozen for $level, the derived one stands"
 }
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

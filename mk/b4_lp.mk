@@ -1,0 +1,40 @@
+# Low-power revision of the four-bank derivative
+
+LP_BUILD = $(BUILD)/b4_lp
+LP_CONFIG = signoff/zaffre_rda_b4_lp.toml
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BANK_COUNT=4 LEVEL=zaffre_rda_b4_lp CLOCK_GATING=1 \
+          SIGNOFF_CONFIG=$(LP_CONFIG) XCHECK_RTL="$(B4_DEFINES) $(sort $(wildcard rtl/*.v))"
+
+.PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp
+
+# Any target of the flow on the revision, into $(LP_BUILD): make lp-synth, lp-place, lp-route, lp-gds
+lp-%:
+	$(LP_MAKE) $*
+
+# Sign-off groups that need only the sources
+function-b4-lp:
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/b4_lp_function
+
+# Constraint and tap checks on the placed revision
+early-b4-lp:
+	$(LP_MAKE) early
+
+# Everything of the revision to GDS, its whole sign-off, the project's own checks and its views
+signoff-b4-lp:
+	$(LP_MAKE) synth place route gds clock-report
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/b4_lp
+	$(MAKE) --no-print-directory checks-b4-lp views-b4-lp
+
+# The project's own checks on the revision's netlists and routed layout
+checks-b4-lp:
+	$(LP_MAKE) eqcheck-synth eqcheck-place check-floorplan lane-registers scan-sim xcheck xcheck-netlist
+	$(LANE_CHECK) $(LP_BUILD)/layout/final.def
+	$(MAKE) --no-print-directory latency-b4 latency-b4-fault
+
+# Hand-off views of the routed revision, held to its sign-off
+views-b4-lp:
+	$(LP_MAKE) handoff HANDOFF_DIR=$(BUILD)/handoff/b4_lp HANDOFF_SIGNOFF=$(BUILD)/signoff/b4_lp
+
+# Release bars of the revision
+release-b4-lp:
+	signoff run $(LP_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_b4_lp
