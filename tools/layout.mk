@@ -82,7 +82,7 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	@echo "layout: clock report in $(LAYOUT_DIR)/reports/clocks.txt"
 
 # Global and detailed routing, fill and extracted timing
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/cts.odb flow/route.tcl
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/power_recovery.tcl flow/classes.tcl
 	$(call layout_stage,route)
 
 route: $(LAYOUT_DIR)/final.odb
@@ -116,7 +116,7 @@ spare-tracks: $(LAYOUT_DIR)/final.odb flow/spare_tracks.tcl flow/tracks.tcl
 
 # Setup endpoints by class at the placed stage, or at the routed one with its extraction
 CLASS_STAGE ?= place_detail
-timing-classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb flow/timing_classes.tcl
+timing-classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb flow/timing_classes.tcl flow/classes.tcl
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@$(LAYOUT_ENV) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(if $(filter final,$(CLASS_STAGE)),$(LAYOUT_DIR)/final.spef) \
 	    $(LAYPNR) flow/timing_classes.tcl > $(LAYOUT_DIR)/logs/timing_classes_$(CLASS_STAGE).log 2>&1 || \
