@@ -140,6 +140,12 @@ set setup_margin 0.15
 set hold_margin 0.03
 set macro_hold_margin 0.10
 
+# Power recovery on the global routes
+# The low-power level downsizes cells while their paths keep the 0.37 ns that the RTL's pipelining
+# for 8.33 ns leaves at 8.70 ns. Zero skips the recovery.
+set power_recovery_levels {zaffre_rda_b4_lp 0.37}
+set power_recovery_slack [expr {[dict exists $power_recovery_levels $level] ? [dict get $power_recovery_levels $level] : 0}]
+
 # Routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_master sg13g2_antennanp
