@@ -26,6 +26,7 @@ help:
 	@echo "make bench-b4   the testbench runs at four banks; latency-b4 and latency-b4-fault the write-latency check"
 	@echo "make b4-eco-128 the derivative's 128 MHz timing ECO rounds into $(BUILD)/b4/eco_128; b4-eco-128-gds, b4-eco-128-check"
 	@echo "make signoff-b4-128  the 128 MHz grade's rounds, checks, sign-off and views; views-b4-128, release-b4-128"
+	@echo "make ceiling-b4 SRAM read ceiling of CEILING_LAYOUT ($(BUILD)/b4/layout) at CEILING_PERIOD (8.70 ns) into $(BUILD)/b4/ceiling"
 	@echo "make integration-tables RUN=NAME  latency and port tables of doc/integration.rst from HANDOFF_DIR"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
 	@echo "make early      sign-off constraint checks on the placed design"
@@ -47,6 +48,7 @@ include mk/model.mk
 -include mk/integration.mk
 -include mk/b4.mk
 -include mk/b4_lp.mk
+-include mk/ceiling.mk
 -include tools/xcheck.mk
 
 # Testbench in Verilator, one run for each entry of the design file, with its defines
@@ -117,6 +119,7 @@ release:
 	signoff run $(ECO_125_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco_125 || failed=1; \
 	$(MAKE) --no-print-directory release-b4 || failed=1; \
 	$(MAKE) --no-print-directory release-b4-128 || failed=1; \
+	$(MAKE) --no-print-directory ceiling-b4 || failed=1; \
 	test $$failed -eq 0
 
 # Hand-off views of the base and both revisions; views-b4 writes the derivative's

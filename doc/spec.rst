@@ -679,7 +679,7 @@ period. The grade is bounded by the registered read of the SRAMs, because an
 ECO can size and buffer the path after the macro but cannot change the
 macro's clock-to-output time or the frozen clock tree.
 
-.. table:: Clock to read data of the macros at the routed derivative's clock slews (36 to 84 ps) and read loads (3.6 to 47 fF), ns
+.. table:: Clock to read data of the macros at the routed derivative's clock slews (36.4 to 83.5 ps) and read loads (3.6 to 47.3 fF), ns (``make ceiling-b4``)
 
    =========================  ==========  =============  =============  =============
    macro                      read port   slow           typical        fast
@@ -692,7 +692,15 @@ macro's clock-to-output time or the frozen clock tree.
    two-port                   (rpt_clk)
    =========================  ==========  =============  =============  =============
 
-The figures are the macros' Liberty tables (``cell_rise`` and ``cell_fall``
+The table and the ceiling figures below are printed by ``make ceiling-b4``,
+which times every SRAM read of the derivative's routed database of release 2.0
+(``build/b4/layout/final.odb``, DEF ``334f0144`` of run ``route_b4``) in func
+mode on its slow extraction at 8.70 ns, looks the reads up in the macro
+views, and writes the table to ``build/b4/ceiling/ceiling.txt``. The figures
+at 7.81 ns come from the same target with ``CEILING_PERIOD=7.81``, and those
+after the grade's round with ``CEILING_LAYOUT=build/b4/eco_128`` as well.
+
+The table gives the macros' Liberty tables (``cell_rise`` and ``cell_fall``
 of the read data against the read clock) at the slews and loads of the slow
 extraction. The typical and fast columns are read at the same slews and
 loads, so they are estimates, since only the slow and fast corners are
@@ -700,14 +708,13 @@ extracted. With the 5% late derate on the launch clock, the macro and the
 data, and the 5% early derate on the capture clock, a bank read counts as
 6.90 to 6.98 ns at the slow corner. The clock tree feeds the macros' clock
 pins about 0.39 ns before the read-data registers, and after the derates and
-the pessimism removal a read gains 0.16 to 0.31 ns from it.
+the pessimism removal a read gains 0.22 to 0.41 ns from it.
 
 A read reaches zero slack at the period that equals the macro's clock
 arrival, the derated access time, the delay of the wire and any buffer to
 the register, the register's setup and the 0.261 ns uncertainty, less the
-register's clock arrival and the pessimism removal. Timed so on the routed
-derivative of release 2.0 at 8.70 ns (a timing session on the ``route_b4``
-database with its slow extraction, outside the flow), the worst bank read (``gen_bank[0].u_mem_lo``, 1.540
+register's clock arrival and the pessimism removal. Timed so at 8.70 ns
+(``make ceiling-b4``), the worst bank read (``gen_bank[0].u_mem_lo``, 1.540
 + 6.941 + 0.371 + 0.424 + 0.261 - 1.749 - 0.071 ns) reaches zero at
 7.72 ns, the worst pool read at 7.48 ns and the free-list read at 7.26 ns.
 At 7.81 ns they keep +0.09, +0.33 and +0.55 ns before any ECO. The bank read
@@ -715,9 +722,10 @@ loses 0.36 ns in a ``buf_1`` between the pin and the register, and read bits
 wired straight to their register reach zero at 6.92 to 7.33 ns, which is the
 ceiling that an ECO on this tree can approach. The report FIFO reads on
 ``rpt_clk`` and does not bound the core clock. After the grade's round,
-which sized that buffer, the worst bank read keeps +0.178 ns at 7.81 ns
-(``eco_b4_128``), so 7.81 ns is the fastest round grade whose bank read keeps
-the ECO's setup margin of 0.15 ns.
+which sized that buffer, the worst bank read (bank 0's ``read_data[1]``,
+through a ``buf_1`` of its own) keeps +0.178 ns at 7.81 ns on the round's
+database (``eco_b4_128``, DEF ``0bed9bff``), so 7.81 ns is the fastest round
+grade whose bank read keeps the ECO's setup margin of 0.15 ns.
 
 The macro views require a high pulse of at least 0.40 ns on the clock at
 the slow corner (0.21 ns typical, 0.12 ns fast) and give no low-pulse limit
