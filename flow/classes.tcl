@@ -24,6 +24,9 @@ proc class_of {start end} {
     if {[string match *SRAM $from]} {
         return "SRAM read"
     }
+    if {[string match */GATE $end]} {
+        return "gate enable"
+    }
     if {[string match bank* $to]} {
         if {$from eq "u_crossbar"} {
             return "crossbar to $to"

@@ -101,9 +101,37 @@ proc reaches {pin clock} {
     return [expr {[string first "($clock ^) r " $text] >= 0}]
 }
 
-# Sort the clock pins into registers, read-data registers and macros
+# Mark the instances that a clock gate reaches through the tree below it
+proc mark_gated {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    mark_gated [$out getNet]
+                }
+            }
+        } else {
+            set ::gated([string map {\\ {}} [$inst getName]]) 1
+        }
+    }
+}
+array set gated {}
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        mark_gated [[$inst findITerm GCLK] getNet]
+        lappend gate_pins [get_pins [plain_name $inst]/GATE]
+    }
+}
+
+# Sort the clock pins into registers, read-data registers, registers behind a gate or not, and macros
 proc sink_groups {clock} {
-    set groups [dict create registers {} read_data {} macros {}]
+    set groups [dict create registers {} read_data {} gated {} free {} macros {}]
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [$pin instance]
         if {[get_property $cell ref_name] in $::macro_masters} {
@@ -123,6 +151,7 @@ proc sink_groups {clock} {
         }
         dict lappend groups registers $pin
         set name [get_full_name $cell]
+        dict lappend groups [expr {[info exists ::gated($name)] ? "gated" : "free"}] $pin
         if {[regexp {^gen_bank\[[0-9]+\]\.u_bank\.read_data\[} $name] || [string match {u_pool.read_data\[*} $name]} {
             dict lappend groups read_data $pin
         }
@@ -155,7 +184,7 @@ foreach clock {core_clk rpt_clk} {
     }
     foreach corner $corner_names scene $scene_list {
         set means [dict create]
-        foreach group {registers read_data macros} {
+        foreach group {registers read_data gated free macros} {
             set pins [dict get $groups $group]
             if {![llength $pins]} {
                 continue
@@ -168,6 +197,10 @@ foreach clock {core_clk rpt_clk} {
             dict set means $group $mean
             lappend lines [format "%-9s %-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $group $count $low $high $mean $spread]
         }
+        if {[dict exists $means gated] && [dict exists $means free]} {
+            lappend lines [format "%-9s %-6s registers behind gates trail the free ones by %.3f ns" $clock $corner \
+                [expr {[dict get $means gated] - [dict get $means free]}]]
+        }
         if {[dict exists $means macros] && [dict exists $means read_data]} {
             lappend lines [format "%-9s %-6s macros lead the read-data registers by %.3f ns" $clock $corner \
                 [expr {[dict get $means read_data] - [dict get $means macros]}]]
@@ -177,6 +210,19 @@ foreach clock {core_clk rpt_clk} {
 }
 foreach clock {core_clk rpt_clk} {
     lappend lines "$clock: [dict get $buffer_counts $clock] buffers and inverters in the tree"
+}
+
+# Add the worst setup and hold slack at the gates' enables
+if {[llength $gate_pins]} {
+    foreach scene $scene_list corner $corner_names {
+        set setup [lindex [find_timing_paths -to $gate_pins -path_delay max -scene $scene] 0]
+        set hold [lindex [find_timing_paths -to $gate_pins -path_delay min -scene $scene] 0]
+        if {$setup eq "" || $hold eq ""} {
+            error "clock_report: no timed path reaches the clock gate enables at $corner"
+        }
+        lappend lines [format "gate enables at %s: %d gates, worst setup slack %.3f ns at %s, worst hold slack %.3f ns" \
+            $corner [llength $gate_pins] [expr {1e9 * [$setup slack]}] [get_full_name [$setup endpoint]] [expr {1e9 * [$hold slack]}]]
+    }
 }
 
 # Add the timer's own skew figures
