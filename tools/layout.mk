@@ -6,6 +6,7 @@ LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(BUILD)/synth/zaffre_rda.v
 LAYOUT_SDC ?= constraints/zaffre_rda.sdc
+FLOORPLAN_LIMITS ?= signoff/zaffre_rda.limits.toml
 LAYPNR = laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
              BANK_COUNT=$(BANK_COUNT) LEVEL=$(LEVEL) THREADS=$(LAYOUT_THREADS)
@@ -59,7 +60,7 @@ place: $(LAYOUT_DIR)/place_detail.odb
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb $(LAYOUT_DIR)/place_global.odb flow/check_floorplan.py flow/spares.tcl
-	python3 flow/check_floorplan.py --banks $(BANK_COUNT) --start $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place_detail.def
+	python3 flow/check_floorplan.py --banks $(BANK_COUNT) --limits $(FLOORPLAN_LIMITS) --start $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place_detail.def
 
 # Picture of the placed design, drawn by OpenROAD, since the router draws none
 layout-picture: $(LAYOUT_DIR)/place_detail.odb flow/picture.tcl
