@@ -26,6 +26,8 @@ help:
 	@echo "make bench-b4   the testbench runs at four banks; latency-b4 and latency-b4-fault the write-latency check"
 	@echo "make b4-eco-128 the derivative's 128 MHz timing ECO rounds into $(BUILD)/b4/eco_128; b4-eco-128-gds, b4-eco-128-check"
 	@echo "make signoff-b4-128  the 128 MHz grade's rounds, checks, sign-off and views; views-b4-128, release-b4-128"
+	@echo "make lp-TARGET  any flow target on the low-power revision, into $(BUILD)/b4_lp (lp-synth, lp-place, lp-route, lp-gds)"
+	@echo "make signoff-b4-lp the revision to GDS, its sign-off, own checks and views; early-b4-lp, checks-b4-lp, views-b4-lp, release-b4-lp"
 	@echo "make ceiling-b4 SRAM read ceiling of CEILING_LAYOUT ($(BUILD)/b4/layout) at CEILING_PERIOD (8.70 ns) into $(BUILD)/b4/ceiling"
 	@echo "make integration-tables RUN=NAME  latency and port tables of doc/integration.rst from HANDOFF_DIR"
 	@echo "make function   sign-off checks lock, design, bench, coverage and mutants"
@@ -84,7 +86,7 @@ clean:
 
 # Everything that CI runs, each step reported, with a count at the end
 CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault \
-           bench-b4 latency-b4 b4-synth b4-place b4-early function-b4
+           bench-b4 latency-b4 b4-synth b4-place b4-early function-b4 lp-synth lp-place lp-check-floorplan early-b4-lp
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \
@@ -109,8 +111,10 @@ signoff:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-b4
 	$(MAKE) --no-print-directory signoff-b4-128
+	$(MAKE) --no-print-directory signoff-b4-lp
 
-# Release bars of the base, both revisions, the four-bank derivative and its 128 MHz grade, on the layouts that make signoff built
+# Release bars of the base, both revisions, the four-bank derivative, its 128 MHz grade and its low-power revision,
+# on the layouts that make signoff built, and the SRAM read ceiling of the derivative
 # Each run is made, so that a failing one does not hide the verdicts of the others.
 release:
 	@failed=0; \
@@ -119,6 +123,7 @@ release:
 	signoff run $(ECO_125_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco_125 || failed=1; \
 	$(MAKE) --no-print-directory release-b4 || failed=1; \
 	$(MAKE) --no-print-directory release-b4-128 || failed=1; \
+	$(MAKE) --no-print-directory release-b4-lp || failed=1; \
 	$(MAKE) --no-print-directory ceiling-b4 || failed=1; \
 	test $$failed -eq 0
 

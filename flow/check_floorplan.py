@@ -186,6 +186,26 @@ def check_outline(design, cells, start, settings):
         fail(f"placed utilization {100 * value:.1f}% is over {100 * PLACED_UTILIZATION_MAX:.0f}%")
 
 
+# Check the die against the specification's goal on its area, where the limits set one
+def check_die(design, limits):
+    die = design["die"]
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    bound = None
+    for goal in re.split(r"^\[\[goal\]\]", limits, flags=re.M)[1:]:
+        if re.search(r'^figure\s*=\s*"die_area_um2"', goal, re.M):
+            match = re.search(r"^max\s*=\s*([0-9.]+)", goal, re.M)
+            if match is None:
+                fail("the limits' die_area_um2 goal has no max")
+                return
+            bound = float(match.group(1))
+    if bound is None:
+        note(f"die {area / 1e6:.4f} mm2, no goal on its area in the limits")
+    elif area > bound:
+        fail(f"die {area / 1e6:.4f} mm2 is over the goal of {bound / 1e6:.4f} mm2")
+    else:
+        note(f"die {area / 1e6:.4f} mm2, within the goal of {bound / 1e6:.4f} mm2")
+
+
 # Check the macros' places and orientations against the drawn floorplan
 def check_macros(design, cells, banks):
     core = core_of(design)
@@ -720,6 +740,7 @@ if plan:
     spare_names = {name for group in plan["groups"] for name, master, clock in spare_cells(group, plan, cells)}
 check_scan(placed, cells, spare_names)
 check_layers(placed, SETTINGS, open(arguments.limits).read())
+check_die(placed, open(arguments.limits).read())
 
 if failures:
     print(f"check_floorplan: {len(failures)} failures")

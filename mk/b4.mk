@@ -5,6 +5,7 @@ B4_CONFIG = signoff/zaffre_rda_b4.toml
 B4_128_CONFIG = signoff/zaffre_rda_b4_128.toml
 B4_DEFINES = +define+ZAFFRE_RDA_BANK_COUNT=4
 B4_MAKE = $(MAKE) --no-print-directory BUILD=$(B4_BUILD) BANK_COUNT=4 SIGNOFF_CONFIG=$(B4_CONFIG) \
+          FLOORPLAN_LIMITS=signoff/zaffre_rda_b4.limits.toml \
           XCHECK_RTL="$(B4_DEFINES) $(sort $(wildcard rtl/*.v))"
 
 .PHONY: function-b4 signoff-b4 checks-b4 views-b4 release-b4 bench-b4 latency-b4 latency-b4-fault \

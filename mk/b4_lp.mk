@@ -3,6 +3,7 @@
 LP_BUILD = $(BUILD)/b4_lp
 LP_CONFIG = signoff/zaffre_rda_b4_lp.toml
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BANK_COUNT=4 LEVEL=zaffre_rda_b4_lp CLOCK_GATING=1 \
+          FLOORPLAN_LIMITS=signoff/zaffre_rda_b4_lp.limits.toml \
           SIGNOFF_CONFIG=$(LP_CONFIG) XCHECK_RTL="$(B4_DEFINES) $(sort $(wildcard rtl/*.v))"
 
 .PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp
