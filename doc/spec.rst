@@ -732,6 +732,75 @@ the slow corner (0.21 ns typical, 0.12 ns fast) and give no low-pulse limit
 and no minimum period. At 7.81 ns the narrowest high pulse at a macro clock
 pin is 3.86 ns.
 
+Low-power revision of the four-bank derivative
+----------------------------------------------
+
+The low-power revision ``zaffre_rda_b4_lp`` is the four-bank derivative with
+clock gates in place of its enable multiplexers, on an outline of its own.
+Its RTL, ports, clocks, modes, port budgets and testbench are the
+derivative's, and its targets are the derivative's at 8.70 ns with a power
+goal of at most 75 mW at the workload and a die of at most 4.80 mm2.
+
+The kit has no flop with an enable pin, so in the derivative an enabled
+register bit is an ``a22oi`` and an inverter in front of a flop that is
+clocked on every edge. In the revision, synthesis turns each enable that at
+least 16 bits share into ``sg13g2_slgcp_1`` clock gates, with the gate's test
+enable ``SCE`` on ``scan_en``. A bit with a synchronous reset keeps an
+``and2`` on its data input, and its gate's enable includes the reset, so the
+gate opens for the reset. Synthesis splits each enable into gates of eight
+bits at most. At the floorplan, the gates of one enable are joined into gates
+of up to 32 bits, dealt out in name order so that a gate serves neighbouring
+bits of one word, and the clock tree builder puts a tree below every gate.
+The 848 gates of the first synthesis become 238, with 27 bits a gate on
+average, beside the 17 gates that ``rda_config`` instantiates for the origin
+registers.
+
+Where a gate can go follows from where its enable comes from. A registered
+or early enable is gated, and so are the bank's result registers, which load
+on the registered ``merge_valid`` and whose multiplexers were the last two
+stages of the derivative's worst path. The pool's loop registers load on
+results of its own ``merge_match`` in the same cycle, and a gate's enable
+has to arrive before the gate's clock, which is earlier than the registers'
+by the tree below the gate. These registers keep their multiplexers. The lane
+and report pin registers, the synchronizer stages and the reset registers
+stay on the free clock. Sets of under 16 bits keep their multiplexers,
+because their gate and its tree would cost more than the multiplexers.
+
+.. include:: gating_b4_lp_summary.rst
+
+Of the 9,709 register bits, 7,674 (79.0%) are behind a gate. The table of
+every register group, with its width and gate count, is in *Clock gating of
+the low-power revision* below.
+
+The tree below a gate makes the gated registers one or two buffer levels
+deeper than the gate, and the tree builder balances every gated branch
+against the free ones. The bound on skew between them is the flow's
+``clock_skew_limit`` of 0.15 ns. On the routed derivative the bank merge loop
+kept +0.879 ns and the SRAM read +0.983 ns at 8.70 ns. A skew of 0.15 ns
+between a free launch and a gated capture, or the other way round, leaves
+both classes over 0.7 ns, which is more than the 0.15 ns setup margin of the
+repair, and the macros' clock pins keep their 0.42 ns lead over the read-data
+registers.
+
+Power is recovered once, after the setup repair on the global routes, since
+a later repair would size back up what was downsized. Cells are downsized
+while their paths keep 0.37 ns of setup slack, the time that the pipelining
+of the RTL for 8.33 ns leaves at 8.70 ns. The cells of both merge loops, of
+the gates' enables and of the paths from and to the ports keep their sizes.
+
+The outline is derived by the same scripts as the derivative's, at 53%
+starting utilization and 1.6:1, from the revision's cell area after the
+gates are joined (27,332 cells, 646,734 um2, with 1,744,344 um2 of macros).
+The core is 1,679.52 x 2,687.58 um and the die 1,699.68 x 2,710.26 um
+(4.607 mm2), against the derivative's 4.837 mm2. The outline and channels
+are frozen for this level in ``flow/config.tcl``, and the floorplan record is
+*Floorplan of the low-power revision*.
+
+Clock gating of the low-power revision
+--------------------------------------
+
+.. include:: gating_b4_lp.rst
+
 Derived sizes
 -------------
 

@@ -69,7 +69,8 @@ set aspect_ratio 1.6
 # Outline and channels frozen at each level's netlist freeze
 # The floorplan derives them from the synthesized cell areas, which move with every netlist. The
 # outline, macro placement, pins and clock roots stay as first drawn (three banks with release 1.0,
-# four with release 2.0), so these sizes stand. A level without an entry takes the derived sizes.
+# four with release 2.0, the low-power revision with release 3.0), so these sizes stand. A level
+# without an entry takes the derived sizes.
 set frozen_floorplans {
     zaffre_rda {
         core_width 1570.56 core_height 2513.70
@@ -78,6 +79,10 @@ set frozen_floorplans {
     zaffre_rda_b4 {
         core_width 1720.80 core_height 2755.62
         bank_channel 180.38 pool_channel 331.58 fifo_channel 81.38
+    }
+    zaffre_rda_b4_lp {
+        core_width 1679.52 core_height 2687.58
+        bank_channel 150.14 pool_channel 290.00 fifo_channel 81.38
     }
 }
 set frozen_floorplan [expr {[dict exists $frozen_floorplans $level] ? [dict get $frozen_floorplans $level] : {}}]

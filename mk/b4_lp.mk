@@ -6,7 +6,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BANK_COUNT=4 LEVEL=zaff
           FLOORPLAN_LIMITS=signoff/zaffre_rda_b4_lp.limits.toml \
           SIGNOFF_CONFIG=$(LP_CONFIG) XCHECK_RTL="$(B4_DEFINES) $(sort $(wildcard rtl/*.v))"
 
-.PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp
+.PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp gating-table-b4-lp
 
 # Any target of the flow on the revision, into $(LP_BUILD): make lp-synth, lp-place, lp-route, lp-gds
 lp-%:
@@ -39,3 +39,7 @@ views-b4-lp:
 # Release bars of the revision
 release-b4-lp:
 	signoff run $(LP_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_b4_lp
+
+# Register groups behind gates in the placed revision, for the specification
+gating-table-b4-lp: $(LP_BUILD)/layout/zaffre_rda_placed.v flow/gating_table.py
+	python3 flow/gating_table.py $< --rst doc/gating_b4_lp.rst --summary doc/gating_b4_lp_summary.rst
