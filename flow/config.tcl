@@ -116,6 +116,16 @@ set bank_layouts {
     4 {south 2 west_share 0.30 west_density 30}
 }
 
+# The low-power revision's outline is 41 um narrower than the derivative's, while its spines carry the
+# same wires between the columns. At 30% its first global route went over the held-back capacity by
+# 4,101 tracks, most of them in the east spine, and at 22% by 2,165, so it gives the east spine more.
+set level_bank_layouts {
+    zaffre_rda_b4_lp {south 2 west_share 0.22 west_density 30}
+}
+if {[dict exists $level_bank_layouts $level]} {
+    dict set bank_layouts $bank_count [dict get $level_bank_layouts $level]
+}
+
 # Pins
 set lane_pin_pitch 2.52
 set report_pin_pitch 0.84

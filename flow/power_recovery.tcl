@@ -85,6 +85,9 @@ set classes_after [class_slacks]
 puts [format "power_recovery: %-34s %9s %9s %9s" class endpoints before_ns after_ns]
 foreach class [lsort [dict keys $classes_after]] {
     lassign [dict get $classes_after $class] count after
-    set before [expr {[dict exists $classes_before $class] ? [lindex [dict get $classes_before $class] 1] : "nan"}]
-    puts [format "power_recovery: %-34s %9d %9.3f %9.3f" $class $count $before $after]
+    set before -
+    if {[dict exists $classes_before $class]} {
+        set before [format %.3f [lindex [dict get $classes_before $class] 1]]
+    }
+    puts [format "power_recovery: %-34s %9d %9s %9.3f" $class $count $before $after]
 }
