@@ -41,7 +41,7 @@ $(LAYOUT_DIR)/power.odb: $(LAYOUT_DIR)/scan_swap.odb flow/power.tcl
 floorplan: $(LAYOUT_DIR)/power.odb
 
 # Global placement and scan stitching
-$(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/power.odb $(LAYOUT_SDC) flow/place_global.tcl flow/spares.tcl
+$(LAYOUT_DIR)/place_global.odb: $(LAYOUT_DIR)/power.odb $(LAYOUT_SDC) flow/place_global.tcl flow/spares.tcl flow/gate_places.tcl
 	$(call layout_stage,place_global)
 
 $(LAYOUT_DIR)/scan_stitch.odb: $(LAYOUT_DIR)/place_global.odb flow/scan_stitch.tcl
