@@ -744,16 +744,18 @@ goal of at most 75 mW at the workload and a die of at most 4.80 mm2.
 The kit has no flop with an enable pin, so in the derivative an enabled
 register bit is an ``a22oi`` and an inverter in front of a flop that is
 clocked on every edge. In the revision, synthesis turns each enable that at
-least 16 bits share into ``sg13g2_slgcp_1`` clock gates, with the gate's test
-enable ``SCE`` on ``scan_en``. A bit with a synchronous reset keeps an
-``and2`` on its data input, and its gate's enable includes the reset, so the
-gate opens for the reset. Synthesis splits each enable into gates of eight
-bits at most. At the floorplan, the gates of one enable are joined into gates
-of up to 32 bits, dealt out in name order so that a gate serves neighbouring
-bits of one word, and the clock tree builder puts a tree below every gate.
-The 848 gates of the first synthesis become 238, with 27 bits a gate on
-average, beside the 17 gates that ``rda_config`` instantiates for the origin
-registers.
+least 16 bits share into ``sg13g2_slgcp_1`` clock gates. Their test enable
+``SCE`` is tied low in the synthesized netlist, and the scan stitching joins
+it to ``scan_en`` with the scan flops' enables, so that every gate is
+transparent in shift mode. None of the inferred gates serves a register with
+a reset. The 16 origin gates that ``rda_config`` instantiates open on the
+reset term, and their registers keep an ``and2`` on the data input. Synthesis
+splits each enable into gates of eight bits at most. At the floorplan the
+gates of one enable are joined into gates of up to 32 bits, which sizes the
+outline, and after global placement each enable's registers are dealt out
+to its gates by place, halving the group along the longer side of its box,
+with each gate put amid its registers. The clock tree builder then puts a
+tree below every gate.
 
 Where a gate can go follows from where its enable comes from. A registered
 or early enable is gated, and so are the bank's result registers, which load

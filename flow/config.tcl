@@ -56,9 +56,11 @@ set clock_gate_master sg13g2_slgcp_1
 # Register bits behind one clock gate
 # Synthesis splits each enabled set into gates of eight bits at most, one gate for each leaf of the
 # tree. The low-power level joins the gates of one enable into gates of up to 32 bits, with a tree below
-# each, so that fewer gates load the free tree. Zero leaves the gates as synthesized.
+# each, so that fewer gates load the free tree, and after global placement deals each enable's registers
+# out to its gates by place. Zero leaves the gates as synthesized.
 set gate_group_levels {zaffre_rda_b4_lp 32}
 set gate_group_bits [expr {[dict exists $gate_group_levels $level] ? [dict get $gate_group_levels $level] : 0}]
+
 set tie_low_master sg13g2_tielo
 set tie_high_master sg13g2_tiehi
 

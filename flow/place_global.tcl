@@ -14,4 +14,9 @@ source [file join [file dirname [info script]] spares.tcl]
 # Timing-driven placement is left off, because its repairs would run before the scan chains exist.
 global_placement -density $place_density -routability_driven
 
+# Draw the clock gate groups by place
+if {$gate_group_bits > 0} {
+    source [file join [file dirname [info script]] gate_places.tcl]
+}
+
 save_stage place_global

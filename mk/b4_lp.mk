@@ -6,7 +6,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BANK_COUNT=4 LEVEL=zaff
           FLOORPLAN_LIMITS=signoff/zaffre_rda_b4_lp.limits.toml \
           SIGNOFF_CONFIG=$(LP_CONFIG) XCHECK_RTL="$(B4_DEFINES) $(sort $(wildcard rtl/*.v))"
 
-.PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp gating-table-b4-lp
+.PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp gating-table-b4-lp picture-b4-lp check-gating-b4-lp check-gating-fault-b4-lp
 
 # Any target of the flow on the revision, into $(LP_BUILD): make lp-synth, lp-place, lp-route, lp-gds
 lp-%:
@@ -29,6 +29,7 @@ signoff-b4-lp:
 # The project's own checks on the revision's netlists and routed layout
 checks-b4-lp:
 	$(LP_MAKE) eqcheck-synth eqcheck-place check-floorplan lane-registers scan-sim xcheck xcheck-netlist
+	$(MAKE) --no-print-directory check-gating-b4-lp check-gating-fault-b4-lp
 	$(LANE_CHECK) $(LP_BUILD)/layout/final.def
 	$(MAKE) --no-print-directory latency-b4 latency-b4-fault
 
@@ -43,3 +44,23 @@ release-b4-lp:
 # Register groups behind gates in the placed revision, for the specification
 gating-table-b4-lp: $(LP_BUILD)/layout/zaffre_rda_placed.v flow/gating_table.py
 	python3 flow/gating_table.py $< --rst doc/gating_b4_lp.rst --summary doc/gating_b4_lp_summary.rst
+
+# Picture of the routed revision, drawn by OpenROAD since the router draws none
+picture-b4-lp: $(LP_BUILD)/layout/final.def flow/picture.tcl
+	LAYOUT_DIR=$(LP_BUILD)/layout PICTURE_STAGE=final PICTURE=$(LP_BUILD)/layout/reports/route_b4_lp.png PICTURE_WIDTH=600 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/picture.tcl
+
+# Clock gate rules on the placed revision, and on the routed one where it is built
+check-gating-b4-lp: $(LP_BUILD)/layout/place_detail.def flow/check_gating.py
+	python3 flow/check_gating.py $< $(wildcard $(LP_BUILD)/layout/final.def)
+
+# The same check on copies with one test enable tied low and one lane pin register behind a gate
+check-gating-fault-b4-lp: $(LP_BUILD)/layout/place_detail.def flow/check_gating.py
+	@mkdir -p $(LP_BUILD)/gating_fault
+	@for kind in test-enable pin-register; do \
+	    python3 flow/check_gating.py $< --plant $$kind --copy $(LP_BUILD)/gating_fault/$$kind.def || exit 1; \
+	    if python3 flow/check_gating.py $(LP_BUILD)/gating_fault/$$kind.def > $(LP_BUILD)/gating_fault/$$kind.log 2>&1; then \
+	        echo "check-gating-fault: FAIL, the $$kind fault passed"; exit 1; \
+	    fi; \
+	    grep "FAIL" $(LP_BUILD)/gating_fault/$$kind.log | head -n 2; \
+	done; echo "check-gating-fault: PASS, both faults failed the check"

@@ -26,3 +26,19 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# Bars of the gating's own, below the specification's 75 mW
+# The gates are expected to take the revision to about 48 mW (45 to 57) at the workload, against the
+# derivative's 83.6 mW, mostly by the clock pins of idle registers. With every bank-stage and queue gate
+# held open the revision would still stay near 60 mW, under the 75 mW goal, so these bars catch that.
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 13.0
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 25.0
