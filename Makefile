@@ -86,7 +86,7 @@ clean:
 
 # Everything that CI runs, each step reported, with a count at the end
 CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault \
-           bench-b4 latency-b4 b4-synth b4-place b4-early function-b4 lp-synth lp-place lp-check-floorplan early-b4-lp
+           bench-b4 latency-b4 b4-synth b4-place b4-early function-b4 lp-synth lp-place lp-check-floorplan check-gating-b4-lp check-gating-fault-b4-lp early-b4-lp
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \
