@@ -96,3 +96,86 @@ each run is in the run table (*Zaffre-RDA runs*).
                     FIFO streams stale words.       write side has been held in
                                                     reset.
    =====  ========  ==============================  ==============================  ===============================
+
+Low-power revision
+------------------
+
+The plan of the low-power revision (*Low-power revision of the four-bank
+derivative* in the specification) was reviewed before sign-off, by a review
+that had no part in the revision, against the requirements, the plan, the
+RTL, the synthesis settings and the first synthesized, placed and routed
+netlists. It worked cases through gate enables against the tree below each
+gate, skew between gated and free branches, resets alone and in traffic,
+scan shift and capture, the four-state reset check, crossings, the power
+goal and the outline. Resets, scan, the four-state check and crossings
+showed no fault. LP-1 to LP-5 are its findings, and P-1 to P-4 were found
+while planning. Each row names the run or check that covers it, and each was
+run for the revision (*Floorplan of the low-power revision* and *Power of
+the low-power revision* in the run records).
+
+.. table:: Findings on the low-power revision
+
+   =====  ========  ==============================  ==============================  ===============================
+   id     severity  failing case                    fix                             covered by
+   =====  ========  ==============================  ==============================  ===============================
+   LP-1   medium    The gates of one enable were    After global placement each     ``make check-gating-b4-lp``
+                    joined in name order before     enable's registers are dealt    (bits a gate, widest group and
+                    placement, so one gate's        out to its gates by halving     depth reported), the clock
+                    registers lay up to 1,636 um    the group along the longer      report, the route log; run
+                    apart, the tree below it took   side of its box, and each gate  ``route_b4_lp``
+                    five levels, and the core_clk   is put amid its registers. The
+                    tree had 2,928 buffers against  tree fell to 2,538 buffers.
+                    the derivative's 1,757.         Halving groups further, below
+                                                    16 bits, was tried and left
+                                                    out, as the floorplan record
+                                                    says.
+   LP-2   medium    The specification's power goal  Bars of the configuration's     sign-off's ``goals`` and
+                    of 75 mW still passes with      own, below the goal: 60 mW in   ``power`` checks; the power
+                    every bank-stage and queue      all, 13 mW of clock and 25 mW   record ``power_b4_lp``
+                    gate held open (about 60 mW),   of sequential power. The power
+                    so it cannot show that the      record gives each gate's
+                    gates work.                     enable rate at the workload.
+   LP-3   low       Hold repair added 2,638 delay   The live origin gate is dealt   hold cells in the routed
+                    cells against the derivative's  out by place like the inferred  netlist: 1,542 against 1,034;
+                    1,034, most of them on the      gates (20 gates of 32 bits),    sign-off's hold slack
+                    live origin copy, whose 640     so its registers sit near
+                    registers hung on one gate      their gates.
+                    across 1,133 um.
+   LP-4   low       Hold at the lane pins ended at  None beyond LP-1 and LP-3.      sign-off's ``slack`` check,
+                    +0.011 ns after extraction,     Sign-off's hold check is the    fast corner, both modes
+                    under the flow's repair margin  bar, and the margin is the
+                    of 0.03 ns.                     repair's aim. The routed
+                                                    layout keeps +0.025 ns at
+                                                    ``det0_data[41]``.
+   LP-5   low       The plan said that SCE was on   The specification says that     ``make check-gating-b4-lp``
+                    ``scan_en`` in the synthesized  SCE is tied low at synthesis    on the placed and routed
+                    netlist and that gated bits     and joined at scan stitching,   layouts, and
+                    keep an ``and2`` for their      and that no inferred gate       ``make check-gating-fault-b4-lp``
+                    reset. Neither holds, and no    serves a register with a        on copies with one test enable
+                    check held the gates to the     reset. A netlist check holds    tied low and one lane pin
+                    gating rules.                   every test enable to            register behind a gate
+                                                    ``scan_en``, keeps the exempt
+                                                    registers off the gates and
+                                                    bounds a gate to 32 bits.
+   P-1    high      The flow keyed frozen outlines  Outlines are keyed by level,    the floorplan check in CI
+                    by bank count, so the revision  and the revision's own is       (``lp-check-floorplan``), which
+                    would take the derivative's     frozen at 4.607 mm2.            holds the die to the limits'
+                    4.837 mm2 die and miss its                                      goal; sign-off's ``goals``
+                    4.80 mm2 goal.
+   P-2    medium    Savings counted from too many   The first synthesis record      the floorplan record, sign-off's
+                    multiplexers and without the    gives cells, area, gates and    power by component
+                    gates' cost: about 1,250 gates  bits a gate, and the gates are
+                    of five bits and 3 mW of clock  joined into groups of up to 32
+                    load.                           bits.
+   P-3    medium    Downsizing after the tree is    Power is recovered once, after  the route log's recovery
+                    undone by a repair at global    the setup repair on global      record and the routed slack
+                    route, and the 8.33 ns margin   routes, keeping 0.37 ns, with   by class
+                    is given away.                  the merge loops, enables and
+                                                    port paths kept.
+   P-4    medium    Exemptions by the wrong         The bank's result registers     the specification's gating
+                    reason: the bank's result       are gated, and the pool's loop  table, sign-off's gating check
+                    registers have a registered     registers keep their            (``slack``), the pool-queue
+                    enable and can be gated, the    multiplexers.                   class slack
+                    pool's loop registers have
+                    late enables.
+   =====  ========  ==============================  ==============================  ===============================

@@ -755,7 +755,9 @@ gates of one enable are joined into gates of up to 32 bits, which sizes the
 outline, and after global placement each enable's registers are dealt out
 to its gates by place, halving the group along the longer side of its box,
 with each gate put amid its registers. The clock tree builder then puts a
-tree below every gate.
+tree below every gate. The placed revision has 290 gates with 26 bits a gate
+on average: 238 on inferred enables, 32 on the origin registers and 20 on
+the live origin copy.
 
 Where a gate can go follows from where its enable comes from. A registered
 or early enable is gated, and so are the bank's result registers, which load

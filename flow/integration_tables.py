@@ -421,8 +421,8 @@ def main():
     parser.add_argument("--variant", default="", help="level whose tables these are, named in their markers, "
                                                      "such as 'four banks'")
     args = parser.parse_args()
-    if args.variant and not re.fullmatch(r"[A-Za-z0-9 ]+", args.variant):
-        raise TableError(f"variant '{args.variant}' holds characters other than letters, digits and spaces")
+    if args.variant and not re.fullmatch(r"[A-Za-z0-9 -]+", args.variant):
+        raise TableError(f"variant '{args.variant}' holds characters other than letters, digits, spaces and hyphens")
     variant = f", {args.variant}" if args.variant else ""
     if not re.fullmatch(r"[A-Za-z0-9_.-]+", args.run):
         raise TableError(f"run name '{args.run}' holds characters other than letters, digits, '_', '.' and '-'")

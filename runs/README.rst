@@ -66,6 +66,12 @@ tree is built.
    ``release_2_1``,         SIGNOFF PASS     +0.153   0        +0.065           none [11]_  0      4.742
    128 MHz grade            at 7.81 ns,
                             clean clone
+   ``floorplan_b4_lp``      placement,       +0.929   0        not timed        2,051 [3]_  none   4.514
+                            low-power
+                            revision
+   ``route_b4_lp``          SIGNOFF PASS,    +0.788   0        +0.025           2,051 [3]_  0      4.514
+                            low-power
+                            revision
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -96,6 +102,9 @@ flow's parasitic extraction with sign-off's on a routed layout that it does
 not change, so it has none either. ``lane_handshake`` and ``bench_banks``
 are mutant runs recorded in ``mutants.rst``. ``handoff_residue`` compares the
 hand-off views' timing with sign-off's and changes no layout.
+
+``power_b4_lp`` compares the power of the derivative and its low-power
+revision on their signed-off layouts and changes neither, so it has no row.
 
 ``route_congestion`` measures the routed layout of ``cell_liberty`` without
 changing it, so it has no row. It draws the global-route congestion and
