@@ -6,7 +6,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BANK_COUNT=4 LEVEL=zaff
           FLOORPLAN_LIMITS=signoff/zaffre_rda_b4_lp.limits.toml \
           SIGNOFF_CONFIG=$(LP_CONFIG) XCHECK_RTL="$(B4_DEFINES) $(sort $(wildcard rtl/*.v))"
 
-.PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp gating-table-b4-lp picture-b4-lp check-gating-b4-lp check-gating-fault-b4-lp
+.PHONY: function-b4-lp early-b4-lp signoff-b4-lp checks-b4-lp views-b4-lp release-b4-lp gating-table-b4-lp picture-b4-lp check-gating-b4-lp check-gating-fault-b4-lp power-table-b4-lp
 
 # Any target of the flow on the revision, into $(LP_BUILD): make lp-synth, lp-place, lp-route, lp-gds
 lp-%:
@@ -29,7 +29,7 @@ signoff-b4-lp:
 # The project's own checks on the revision's netlists and routed layout
 checks-b4-lp:
 	$(LP_MAKE) eqcheck-synth eqcheck-place check-floorplan lane-registers scan-sim xcheck xcheck-netlist
-	$(MAKE) --no-print-directory check-gating-b4-lp check-gating-fault-b4-lp
+	$(MAKE) --no-print-directory check-gating-b4-lp check-gating-fault-b4-lp power-table-b4-lp
 	$(LANE_CHECK) $(LP_BUILD)/layout/final.def
 	$(MAKE) --no-print-directory latency-b4 latency-b4-fault
 
@@ -64,3 +64,10 @@ check-gating-fault-b4-lp: $(LP_BUILD)/layout/place_detail.def flow/check_gating.
 	    fi; \
 	    grep "FAIL" $(LP_BUILD)/gating_fault/$$kind.log | head -n 2; \
 	done; echo "check-gating-fault: PASS, both faults failed the check"
+
+# Power of the revision against the derivative at the workload, from both sign-off runs
+power-table-b4-lp: flow/power_table.py
+	test -f $(BUILD)/signoff/b4_power/report.json || \
+	    signoff run $(B4_CONFIG) --only power -j 4 --out $(BUILD)/signoff/b4_power
+	python3 flow/power_table.py --derivative $(BUILD)/signoff/b4_power $(B4_BUILD)/layout/zaffre_rda_final.v \
+	    --revision $(BUILD)/signoff/b4_lp $(LP_BUILD)/layout/zaffre_rda_final.v --rst $(LP_BUILD)/power_tables.rst

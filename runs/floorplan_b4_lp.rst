@@ -31,7 +31,7 @@ First synthesis
 Synthesis gave 848 gates of eight bits at most on 136 enables. Joined into
 gates of up to 32 bits at the floorplan they became 238, which with the 17
 instantiated gates leaves 27,332 cells of 646,734 um2 for the outline. The
-4,708 fewer ``a22oi`` cells and 5,624 fewer inverters are the enable
+4,714 fewer ``a22oi`` cells and 5,624 fewer inverters are the enable
 multiplexers that the gates replace.
 
 Outline
