@@ -113,25 +113,32 @@ counts the tracks that detailed routing left free across the east spine.
 CI
 --
 
-``.ci/run`` runs ``make ci`` on a clean clone. Since the derivative's
-synthesis, placement, early constraint check and function groups joined it,
-a run on commit ``5daeb50`` with an empty ``HOME`` passed 19 steps, whose
-own times add up to 493 s (8.2 minutes), against CI's 20 minutes.
+``.ci/run`` runs ``make ci`` on a clean clone. Since the low-power
+revision's synthesis, placement, floorplan check, gate check with its
+planted faults and early constraint check joined it, a run on commit
+``0e2a1cf`` with an empty ``HOME`` passed 25 steps, whose own times add up
+to 592 s (9.9 minutes), against CI's 20 minutes. The clean build of release
+3.0 ran beside it, so the times are longer than on an idle machine.
 
-.. table:: CI steps on commit ``5daeb50``, seconds
+.. table:: CI steps on commit ``0e2a1cf``, seconds
 
    ===============================================  =====
    steps                                            time
    ===============================================  =====
-   ``function`` (lock, design, bench, coverage,     117
+   ``function`` (lock, design, bench, coverage,     127
    mutants at three banks)
-   ``synth``, ``layout-gate``, ``place``,           62
+   ``synth``, ``layout-gate``, ``place``,           70
    ``eqcheck-place``, ``lane-registers``,
    ``early``, ``check-floorplan``
-   ``scan-sim``, ``xcheck``, ``xcheck-netlist``,    56
+   ``scan-sim``, ``xcheck``, ``xcheck-netlist``,    59
    ``latency``, ``latency-fault``
-   ``bench-b4``, ``latency-b4``                     67
+   ``bench-b4``, ``latency-b4``                     65
    ``b4-synth``, ``b4-place``                       40
-   ``b4-early``                                     35
-   ``function-b4``                                  116
+   ``b4-early``                                     33
+   ``function-b4``                                  134
+   ``lp-synth``, ``lp-place``,                      38
+   ``lp-check-floorplan``,
+   ``check-gating-b4-lp``,
+   ``check-gating-fault-b4-lp``
+   ``early-b4-lp``                                  26
    ===============================================  =====
