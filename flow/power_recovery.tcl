@@ -22,17 +22,14 @@ proc class_slacks {} {
 # Keep the cells of the merge loops, the gate enables and the port paths
 # Both merge loops close in one cycle, and each gate's enable has to arrive before the gate's earlier
 # clock, so these keep the sizes that the repair gave them. So do the lane and report paths, whose
-# budgets follow the clock tree.
-set loop_pins {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max 100.0] {
-    set start [get_full_name [$path_end startpoint]]
-    set end [get_full_name [$path_end endpoint]]
-    set class [class_of $start $end]
-    if {$class eq "bank merge loop" || ([unit_of $start] eq "u_pool" && [unit_of $end] eq "u_pool")} {
-        lappend loop_pins [$path_end endpoint]
-    }
-}
+# budgets follow the clock tree. A loop is the logic into its registers: each bank's merge and result
+# registers, and the pool's registers that load on its own match (the registers that synthesis keeps
+# ungated for that reason, with the current item's and the table's state beside them). Other paths
+# inside a bank or the pool keep only the cells that they share with a loop.
+set loop_registers {gen_bank*.u_bank.merge_* gen_bank*.u_bank.result_* u_pool.cur_* u_pool.hop_index*
+    u_pool.seen_same_key* u_pool.last_* u_pool.source_* u_pool.table_* u_pool.update_bucket_q*
+    u_pool.update_index_q*}
+set loop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" $loop_registers] -filter "name == D"]
 set enable_pins [get_pins -of_objects [get_cells -filter "ref_name == $clock_gate_master" *] -filter "name == GATE"]
 set input_ports {}
 foreach port [all_inputs] {
@@ -48,7 +45,7 @@ foreach cell [concat [get_fanin -to $loop_pins -only_cells] [get_fanin -to $enab
         dict set kept [get_full_name $cell] $cell
     }
 }
-puts [format "power_recovery: %d merge-loop endpoints, %d gate enables, %d cells kept at their size" \
+puts [format "power_recovery: %d merge-loop register inputs, %d gate enables, %d cells kept at their size" \
     [llength $loop_pins] [llength $enable_pins] [dict size $kept]]
 
 # Record the sizes, power and class slack before
@@ -60,8 +57,9 @@ set classes_before [class_slacks]
 set power_before [sta::design_power [sta::cmd_scene]]
 
 # Downsize cells above the slack that the 8.33 ns pipeline leaves at 8.70 ns
+# Pins are not swapped: the recovery only downsizes, as the specification asks.
 set_dont_touch [dict values $kept]
-repair_timing -recover_power 100 -setup_margin $power_recovery_slack
+repair_timing -recover_power 100 -setup_margin $power_recovery_slack -skip_pin_swap
 unset_dont_touch [dict values $kept]
 detailed_placement
 

@@ -7,7 +7,7 @@ its outline is frozen for its level in ``flow/config.tcl``. The figures
 below come from ``make lp-synth``, ``make lp-place``, ``make lp-route``,
 ``make lp-congestion`` and ``make lp-timing-classes`` at the slow corner
 (1.08 V, 125 C) with the func-mode constraints at 8.70 ns, and make up the
-closure run ``route_b4_lp`` (DEF ``9a93abd1``). The alternatives in the
+closure run ``route_b4_lp`` (DEF ``ab4e83bc``). The alternatives in the
 tables ran the same stages with one setting changed.
 
 First synthesis
@@ -78,6 +78,8 @@ the pool pair. The revision therefore gives the east spine 78% of the width
    west spine 30%, gates joined by name         255       2,928   4,101       +0.674 ns   +0.011 ns
    west spine 22%, gates joined by name         255       [1]_    2,165       +0.691 ns   +0.062 ns
    west spine 22%, gates dealt out by place     290       2,538   2,051       +0.788 ns   +0.025 ns
+   the same, power recovered on the loops'      290       2,538   2,051       +0.438 ns   +0.040 ns
+   registers alone
    the same, groups over 250 um halved down     522       2,818   1,482 [2]_  +0.777 ns   +0.047 ns
    to 8 bits
    ===========================================  ========  ======  ==========  ==========  ==============
@@ -86,9 +88,10 @@ the pool pair. The revision therefore gives the east spine 78% of the width
 .. [2] That layout left one clock gate on the ``rpt_clk`` port net, which the
    clock report refused.
 
-The third row is the frozen layout. Dealing the registers out by place gave
-a tree of 2,538 buffers against 2,928 in the first layout, and 1,542 hold
-cells against 2,638 there (the derivative has 1,034). Halving the
+The third row is the frozen layout, and the fourth is the closure run on it
+after the power recovery described below. Dealing the registers out by place
+gave a tree of 2,538 buffers against 2,928 in the first layout, and 1,541
+hold cells against 2,638 there (the derivative has 1,034). Halving the
 wide groups further cut the excess by another 570 tracks, but put half the
 gates under 16 bits, which the specification's gating rules leave to
 multiplexers, and added 280 tree buffers, so it was left out. The enables
@@ -96,12 +99,11 @@ whose registers lie far apart are those of the bank stages, whose registers
 the placer spreads along their data paths, so the widest group still spans
 1,596 um (half perimeter).
 
-``make lp-congestion`` routes the frozen layout again with 1,770 tracks over
-the held-back capacity (Metal2 1,328, Metal3 91, Metal4 332, Metal5 19). The
-rest lies in the east spine at the mouths of the pool pair and in the east
-margin beside the pool's upper SRAM, whose tightest gcell (x = 1,670 to
-1,700 um, y = 1,498 to 1,526 um) holds 132% of what detailed routing can
-fill, as in the derivative. Detailed routing
+``make lp-congestion`` routes the closure run's layout again with 1,736
+tracks over the held-back capacity (Metal2 1,267, Metal3 78, Metal4 371,
+Metal5 20). The excess lies along the west and east edges of the core beside
+the macro columns (594 and 583 tracks) and in the spines between the columns
+(554), at the mouths of the pool pair, as in the derivative. Detailed routing
 ends with no violation, and sign-off's routing and DRC checks pass, so the
 excess stays as the reason why the held-back capacity is not met.
 
@@ -120,22 +122,30 @@ Placed and routed timing
    ==========================  =========  =======  ==========================================
    class                       placed     routed   worst routed path
    ==========================  =========  =======  ==========================================
-   bank merge loop             +1.510     +0.788   ``gen_bank[2].u_bank.merge_select[0]`` to
-                                                   ``result_body[5]``, 26 stages
-   lane                        +1.094     +1.084   ``u_ingress1.pin_data[90]`` to
-                                                   ``stage1_x[19]``, 39 stages
-   report multiplexer          +1.026     +1.194   ``last_served[2]`` to ``fifo_wr_data[16]``
-   pool queue                  +1.170     +1.197   ``u_pool.last_body[47]`` to
-                                                   ``report_credits[2]``
-   crossbar                    +1.805     +1.203   ``lane1_used[4]`` to ``bank_record[18]``
-   SRAM read                   +0.929     +1.216   bank 0's lower SRAM to ``read_data[7]``
-   gate enable                 +2.071     +1.557   ``lane1_used[4]`` to ``clockgate$_783``
+   lane                        +1.094     +0.438   ``u_ingress1.pin_data[93]`` to
+                                                   ``stage1_y[19]``, 45 stages
+   bank merge loop             +1.510     +0.605   ``gen_bank[2].u_bank.result_body[37]`` to
+                                                   ``report_credits[2]``, 25 stages
+   gate enable                 +2.071     +0.738   ``gen_bank[2].u_bank.result_body[37]`` to
+                                                   ``clockgate$_227``
+   report multiplexer          +1.026     +0.776   ``last_served[0]`` to ``fifo_wr_data[7]``
+   pool queue                  +1.170     +0.814   ``u_pool.gen_queue[2].count[1]`` to
+                                                   ``cur_item[36]``
+   SRAM read                   +0.929     +0.962   bank 1's upper SRAM to ``read_data[31]``
+   crossbar                    +1.805     +1.154   ``lane1_used[4]`` to ``bank_record[18]``
    ==========================  =========  =======  ==========================================
 
 The placed design meets 8.70 ns with +0.929 ns at ideal clocks, well within
-5% of the period. After routing the bank merge loop is the worst class, as
-in the derivative (+0.879 ns there), and every gate's enable keeps over
-1.5 ns, so no enable constrains the gating.
+5% of the period. The routed figures come after the power recovery, which
+spends slack above 0.37 ns on smaller cells, so that the lane and report
+classes, whose logic it downsized most, come first. Before the recovery the
+bank merge loop was the worst class at +0.788 ns (the derivative has
++0.879 ns) and every gate's enable kept over 1.5 ns. After it, the worst
+enable keeps +0.738 ns. Its path shares its first 18 cells with the merge
+loop's worst path, and these cells kept their sizes. Their wires have nearly
+the same length as before but carry more capacitance after the second
+detailed route (0.191 pF against 0.134 pF on the first buffer). Every class keeps more than the 0.37 ns
+that the recovery leaves, so every path still meets 8.33 ns.
 
 Clock tree
 ----------
@@ -155,15 +165,37 @@ The gated registers trail the free ones by 0.011 ns on average, and the
 spread of all registers (0.336 ns at the slow corner) comes from the deepest
 gated branches. The setup bound of 0.15 ns between gated and free branches,
 derived in the specification, is held on average but not at the extremes,
-and the merge loop and SRAM read keep +0.788 and +1.216 ns with it.
+and the merge loop and SRAM read keep +0.605 and +0.962 ns with it.
 
 Power recovery
 --------------
 
-The recovery after the setup repair on global routes resized no cell in the
-frozen layout: with the merge loops, enables and port paths kept (9,723
-cells), the repair's trial resizes each lowered the worst slack and were
-taken back, so power and slack by class stayed as they were (91.71 mW with
-the flow's default activities). On the first layout, with gates joined by
-name, the same step resized 659 cells, for 89.32 to 88.85 mW. Why the
-frozen layout gave none was not traced further.
+The recovery runs once, after the setup repair on global routes, and
+downsizes cells while their paths keep 0.37 ns. It keeps the sizes of the
+logic into the merge loops' registers (the banks' merge and result registers
+and the pool's registers that load on its own match, 1,172 register inputs),
+into the 290 gates' enables, from the inputs and to the outputs, 8,806 cells
+in all, and it swaps no pins. It resized 691 cells (655 down and 44 up in
+its own count, which counts a cell sized twice), and the power with the
+flow's default activities fell from 91.71 to 91.28 mW. The route log gives
+the slack by class at the global routes:
+
+.. table:: Worst setup slack by class at the global routes, before and after the recovery, ns
+
+   ==========================  ===========  ======  ======
+   class                       endpoints    before  after
+   ==========================  ===========  ======  ======
+   lane                        2,668        0.945   0.542
+   report multiplexer          2,702        0.963   0.558
+   SRAM read                   378          1.110   0.988
+   pool queue                  2,115        1.009   1.038
+   bank merge loop             4,782        1.298   1.201
+   gate enable                 290          1.480   1.480
+   crossbar                    1,304        1.891   1.791
+   ==========================  ===========  ======  ======
+
+The first version of this step kept the logic into every register of the
+banks and the pool (6,835 endpoints, 9,723 cells), which left no path with
+slack to spend, and resized no cell on the frozen layout (DEF ``9a93abd1``).
+Keeping only the loops' registers gives the figures above. At the workload,
+sign-off's power check reads the result in ``runs/power_b4_lp.rst``.
