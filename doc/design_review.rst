@@ -136,7 +136,7 @@ the low-power revision* in the run records).
                     so it cannot show that the      record gives each gate's
                     gates work.                     enable rate at the workload.
    LP-3   low       Hold repair added 2,638 delay   The live origin gate is dealt   hold cells in the routed
-                    cells against the derivative's  out by place like the inferred  netlist: 1,542 against 1,034;
+                    cells against the derivative's  out by place like the inferred  netlist: 1,541 against 1,034;
                     1,034, most of them on the      gates (20 gates of 32 bits),    sign-off's hold slack
                     live origin copy, whose 640     so its registers sit near
                     registers hung on one gate      their gates.
@@ -145,8 +145,8 @@ the low-power revision* in the run records).
                     +0.011 ns after extraction,     Sign-off's hold check is the    fast corner, both modes
                     under the flow's repair margin  bar, and the margin is the
                     of 0.03 ns.                     repair's aim. The routed
-                                                    layout keeps +0.025 ns at
-                                                    ``det0_data[41]``.
+                                                    layout keeps +0.040 ns at
+                                                    ``det1_data[49]``.
    LP-5   low       The plan said that SCE was on   The specification says that     ``make check-gating-b4-lp``
                     ``scan_en`` in the synthesized  SCE is tied low at synthesis    on the placed and routed
                     netlist and that gated bits     and joined at scan stitching,   layouts, and

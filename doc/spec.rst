@@ -791,6 +791,9 @@ a later repair would size back up what was downsized. Cells are downsized
 while their paths keep 0.37 ns of setup slack, the time that the pipelining
 of the RTL for 8.33 ns leaves at 8.70 ns. The cells of both merge loops, of
 the gates' enables and of the paths from and to the ports keep their sizes.
+A merge loop is the logic into its registers: a bank's merge and result
+registers, and the pool's registers that load on its own match. Other paths
+inside a bank or the pool can be downsized.
 
 The outline is derived by the same scripts as the derivative's, at 53%
 starting utilization and 1.6:1, from the revision's cell area after the

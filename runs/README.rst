@@ -69,7 +69,7 @@ tree is built.
    ``floorplan_b4_lp``      placement,       +0.929   0        not timed        2,051 [3]_  none   4.514
                             low-power
                             revision
-   ``route_b4_lp``          SIGNOFF PASS,    +0.788   0        +0.025           2,051 [3]_  0      4.514
+   ``route_b4_lp``          SIGNOFF PASS,    +0.439   0        +0.040           2,051 [3]_  0      4.514
                             low-power
                             revision
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============

@@ -155,14 +155,14 @@ Clock tree
    ========================  ==============  ==============
    group                     slow            fast
    ========================  ==============  ==============
-   registers behind gates    1.956 to 2.285  0.831 to 0.938
-   free registers            1.949 to 2.150  0.822 to 0.905
+   registers behind gates    1.954 to 2.326  0.833 to 0.954
+   free registers            1.949 to 2.164  0.823 to 0.905
    gated less free, mean     +0.011          +0.006
-   macros lead read data     0.402           0.164
+   macros lead read data     0.403           0.165
    ========================  ==============  ==============
 
 The gated registers trail the free ones by 0.011 ns on average, and the
-spread of all registers (0.336 ns at the slow corner) comes from the deepest
+spread of all registers (0.378 ns at the slow corner) comes from the deepest
 gated branches. The setup bound of 0.15 ns between gated and free branches,
 derived in the specification, is held on average but not at the extremes,
 and the merge loop and SRAM read keep +0.605 and +0.962 ns with it.
