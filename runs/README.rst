@@ -72,6 +72,19 @@ tree is built.
    ``route_b4_lp``          SIGNOFF PASS,    +0.439   0        +0.040           2,051 [3]_  0      4.514
                             low-power
                             revision
+   ``release_3_0``          SIGNOFF PASS     +0.684   0        +0.050           1,977 [3]_  0      3.948
+                            115, 125 MHz,
+                            OPEN 120 MHz
+                            [8]_, clean
+                            clone
+   ``release_3_0``,         SIGNOFF PASS,    +0.879   0        +0.065           1,358 [3]_  0      4.742
+   four banks               clean clone
+   ``release_3_0``,         SIGNOFF PASS     +0.153   0        +0.065           none [11]_  0      4.742
+   128 MHz grade            at 7.81 ns,
+                            clean clone
+   ``release_3_0``,         SIGNOFF PASS,    +0.439   0        +0.040           2,051 [3]_  0      4.514
+   low-power                clean clone
+   revision
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -118,7 +131,9 @@ revision's synthesis, placement, floorplan check, gate check with its
 planted faults and early constraint check joined it, a run on commit
 ``0e2a1cf`` with an empty ``HOME`` passed 25 steps, whose own times add up
 to 592 s (9.9 minutes), against CI's 20 minutes. The clean build of release
-3.0 ran beside it, so the times are longer than on an idle machine.
+3.0 ran beside it, so the times are longer than on an idle machine. The same
+25 steps passed again on commit ``3f921bc``, whose own times add up to
+629 s, also beside the clean build of release 3.0.
 
 .. table:: CI steps on commit ``0e2a1cf``, seconds
 
