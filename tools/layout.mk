@@ -83,7 +83,7 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	@echo "layout: clock report in $(LAYOUT_DIR)/reports/clocks.txt"
 
 # Global and detailed routing, fill and extracted timing
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/power_recovery.tcl flow/classes.tcl
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/classes.tcl
 	$(call layout_stage,route)
 
 route: $(LAYOUT_DIR)/final.odb
