@@ -754,10 +754,13 @@ splits each enable into gates of eight bits at most. At the floorplan the
 gates of one enable are joined into gates of up to 32 bits, which sizes the
 outline, and after global placement each enable's registers are dealt out
 to its gates by place, halving the group along the longer side of its box,
-with each gate put amid its registers. The clock tree builder then puts a
-tree below every gate. The placed revision has 290 gates with 26 bits a gate
-on average: 238 on inferred enables, 32 on the origin registers and 20 on
-the live origin copy.
+with each gate put amid its registers. A group whose registers still lie more
+than 200 um apart (half perimeter) is halved again while both halves keep at
+least 16 bits, so that every gate serves 16 to 32 bits. The clock tree
+builder then puts a tree below every gate, built of buffers and inverters of
+drive 4 and up. The placed revision has 299 gates with 25.7 bits a gate on
+average: 241 on inferred enables, 32 on the origin registers and 26 on the
+live origin copy.
 
 Where a gate can go follows from where its enable comes from. A registered
 or early enable is gated, and so are the bank's result registers, which load
@@ -768,7 +771,9 @@ has to arrive before the gate's clock, which is earlier than the registers'
 by the tree below the gate. These registers keep their multiplexers. The lane
 and report pin registers, the synchronizer stages and the reset registers
 stay on the free clock. Sets of under 16 bits keep their multiplexers,
-because their gate and its tree would cost more than the multiplexers.
+because their gate and its tree would cost more than the multiplexers, and
+the split by place keeps this floor, so the gating check holds every gate to
+16 to 32 bits.
 
 .. include:: gating_b4_lp_summary.rst
 
@@ -776,24 +781,30 @@ Of the 9,709 register bits, 7,674 (79.0%) are behind a gate. The table of
 every register group, with its width and gate count, is in *Clock gating of
 the low-power revision* below.
 
-The tree below a gate makes the gated registers one or two buffer levels
+The tree below a gate makes the gated registers two to four buffer levels
 deeper than the gate, and the tree builder balances every gated branch
-against the free ones. The bound on skew between them is the flow's
-``clock_skew_limit`` of 0.15 ns. On the routed derivative the bank merge loop
-kept +0.879 ns and the SRAM read +0.983 ns at 8.70 ns. A skew of 0.15 ns
-between a free launch and a gated capture, or the other way round, leaves
-both classes over 0.7 ns, which is more than the 0.15 ns setup margin of the
-repair, and the macros' clock pins keep their 0.42 ns lead over the read-data
+against the free ones, with the flow's ``clock_skew_limit`` of 0.15 ns as its
+aim. It meets that aim on average only. In the closure run of release 3.1 the
+register clock arrivals spread over 0.218 ns at the slow corner and 0.134 ns
+at the fast one, because routing loads the trees below the gates unevenly
+(*Floorplan of the low-power revision*). The bound that the revision is held
+to follows from the two classes that a spread between launch and capture
+costs most. A spread S takes at most S, less the derivative's own spread of
+0.115 ns, from the slack that the derivative keeps. On the routed derivative
+the bank merge loop kept +0.879 ns and the SRAM read +0.983 ns at 8.70 ns,
+and each must keep the 0.37 ns that the pipelining of the RTL for 8.33 ns
+leaves at 8.70 ns. The merge loop therefore bounds the spread at
+0.115 + 0.879 - 0.37 = 0.62 ns at the slow corner, and the SRAM read at
+0.73 ns. At the fast corner the spread costs hold cells, which the repair
+adds. The macros' clock pins keep their 0.42 ns lead over the read-data
 registers.
 
-Power is recovered once, after the setup repair on the global routes, since
-a later repair would size back up what was downsized. Cells are downsized
-while their paths keep 0.37 ns of setup slack, the time that the pipelining
-of the RTL for 8.33 ns leaves at 8.70 ns. The cells of both merge loops, of
-the gates' enables and of the paths from and to the ports keep their sizes.
-A merge loop is the logic into its registers: a bank's merge and result
-registers, and the pool's registers that load on its own match. Other paths
-inside a bank or the pool can be downsized.
+Power is not recovered after the tree. At the workload the combinational
+logic takes about 3 mW of the revision's 48.7 mW, so downsizing logic cannot
+return much. A recovery that downsized cells while their paths kept 0.37 ns,
+with the merge loops, the gates' enables and the port paths kept, resized
+691 cells in release 3.0 and saved 0.011 mW at the workload, for 0.35 ns of
+setup slack (+0.788 to +0.439 ns), so it was taken out.
 
 The outline is derived by the same scripts as the derivative's, at 53%
 starting utilization and 1.6:1, from the revision's cell area after the

@@ -81,20 +81,37 @@ def read_def(path):
     return cells, connections, pin_nets
 
 
-def plant(path, kind, copy):
-    """Move one connection of a DEF into the wrong net"""
-    text = open(path).read()
-    cells, connections, pin_nets = read_def(path)
-    gate = sorted(name for name, (master, place) in cells.items() if master == GATE)[0]
-    gclk = next(net for net, pins in connections.items() if (gate, "GCLK") in pins)
-    if kind == "test-enable":
-        tie = next(net for net, pins in connections.items()
-                   if any(cells.get(inst, ("",))[0].startswith("sg13g2_tielo") for inst, pin in pins))
-        moved, target = (gate, "SCE"), tie
-    else:
-        register = sorted(name for name in cells if name.startswith("u_ingress0.pin_data"))[0]
-        moved, target = (register, "CLK"), gclk
-    old_net = next(net for net, pins in connections.items() if moved in pins)
+def registers_below(gate, cells, connections, net_of):
+    """Walk the tree below a gate to its registers"""
+    level = [net_of.get((gate, "GCLK"))]
+    registers = []
+    depth = 0
+    while level and depth < 32:
+        following = []
+        for net in level:
+            for inst, pin in connections.get(net, []):
+                if inst == gate:
+                    continue
+                master = cells[inst][0]
+                if is_buffer(master) and pin == "A":
+                    following.append(net_of.get((inst, "X"), net_of.get((inst, "Y"))))
+                elif pin == "CLK":
+                    registers.append(inst)
+        level = [net for net in following if net]
+        depth += 1
+    return registers, depth
+
+
+def net_index(connections):
+    net_of = {}
+    for net, pins in connections.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    return net_of
+
+
+def move(text, moved, target, path):
+    """Move one connection of a DEF's text into another net"""
     nets = text.index("\nNETS ")
     match = next((found for found in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", text[nets:])
                   if (found.group(1).replace("\\", ""), found.group(2)) == moved), None)
@@ -107,34 +124,58 @@ def plant(path, kind, copy):
     if head is None:
         print(f"check_gating: ERROR cannot find net {target} in {path}")
         sys.exit(1)
-    head_start = nets + head.start()
-    line_end = text.index("\n", head_start)
-    text = text[:line_end] + f" ( {match.group(1)} {match.group(2)} )" + text[line_end:]
+    line_end = text.index("\n", nets + head.start())
+    return text[:line_end] + f" ( {match.group(1)} {match.group(2)} )" + text[line_end:]
+
+
+def plant(path, kind, copy, least):
+    """Write a copy of a DEF with one fault"""
+    text = open(path).read()
+    cells, connections, pin_nets = read_def(path)
+    net_of = net_index(connections)
+    gates = sorted(name for name, (master, place) in cells.items() if master == GATE)
+    gate = gates[0]
+    gclk = net_of[(gate, "GCLK")]
+    free_register = sorted(name for name in cells if name.startswith("u_ingress0.pin_data"))[0]
+    if kind == "test-enable":
+        tie = next(net for net, pins in connections.items()
+                   if any(cells.get(inst, ("",))[0].startswith("sg13g2_tielo") for inst, pin in pins))
+        moves = [((gate, "SCE"), tie)]
+    elif kind == "pin-register":
+        moves = [((free_register, "CLK"), gclk)]
+    else:
+        # Take registers off the smallest group onto the free clock until it falls below the least
+        sizes = sorted((len(registers_below(name, cells, connections, net_of)[0]), name) for name in gates)
+        count, gate = sizes[0]
+        registers = sorted(registers_below(gate, cells, connections, net_of)[0])
+        free_net = net_of[(free_register, "CLK")]
+        moves = [((register, "CLK"), free_net) for register in registers[:count - least + 1]]
+    for moved, target in moves:
+        text = move(text, moved, target, path)
     with open(copy, "w") as out:
         out.write(text)
-    print(f"check_gating: wrote {copy} with {moved[0]}/{moved[1]} moved from {old_net} to {target}")
+    print(f"check_gating: wrote {copy} with {len(moves)} connection(s) moved, the first {moves[0][0][0]}/{moves[0][0][1]} "
+          f"from {net_of[moves[0][0]]} to {moves[0][1]}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="hold the clock gates of a placed or routed DEF to the gating rules")
     parser.add_argument("defs", nargs="+")
     parser.add_argument("--max-bits", type=int, default=32, help="most register bits behind one gate")
-    parser.add_argument("--plant", choices=("test-enable", "pin-register"),
+    parser.add_argument("--least-bits", type=int, default=16, help="fewest register bits behind one gate")
+    parser.add_argument("--plant", choices=("test-enable", "pin-register", "small-group"),
                         help="write a copy of the one DEF with this fault to --copy, and check nothing")
     parser.add_argument("--copy", help="faulty copy written by --plant")
     arguments = parser.parse_args()
 
     if arguments.plant:
-        plant(arguments.defs[0], arguments.plant, arguments.copy)
+        plant(arguments.defs[0], arguments.plant, arguments.copy, arguments.least_bits)
         return
 
     for path in arguments.defs:
         note(f"reading {path}")
         cells, connections, pin_nets = read_def(path)
-        net_of = {}
-        for net, pins in connections.items():
-            for inst, pin in pins:
-                net_of[(inst, pin)] = net
+        net_of = net_index(connections)
         gates = sorted(name for name, (master, place) in cells.items() if master == GATE)
         if not gates:
             fail(f"{path} holds no {GATE}")
@@ -172,25 +213,11 @@ def main():
         # Walk the tree below each gate to its registers
         widest = (0.0, "")
         most = (0, "")
+        fewest = (1 << 30, "")
         deepest = (0, "")
         behind = 0
         for gate in gates:
-            level = [net_of.get((gate, "GCLK"))]
-            registers = []
-            depth = 0
-            while level and depth < 32:
-                following = []
-                for net in level:
-                    for inst, pin in connections.get(net, []):
-                        if inst == gate:
-                            continue
-                        master = cells[inst][0]
-                        if is_buffer(master) and pin == "A":
-                            following.append(net_of.get((inst, "X"), net_of.get((inst, "Y"))))
-                        elif pin == "CLK":
-                            registers.append(inst)
-                level = [net for net in following if net]
-                depth += 1
+            registers, depth = registers_below(gate, cells, connections, net_of)
             if not registers:
                 fail(f"{gate} reaches no register")
                 continue
@@ -203,11 +230,14 @@ def main():
                     min(y for x, y in places)) if places else 0.0
             widest = max(widest, (span, gate))
             most = max(most, (len(registers), gate))
+            fewest = min(fewest, (len(registers), gate))
             deepest = max(deepest, (depth, gate))
             if len(registers) > arguments.max_bits:
                 fail(f"{gate} clocks {len(registers)} registers, over {arguments.max_bits}")
+            if len(registers) < arguments.least_bits:
+                fail(f"{gate} clocks {len(registers)} registers, under {arguments.least_bits}")
         note(f"{len(gates)} gates, test enables on scan_en, {behind} registers behind them, "
-             f"at most {most[0]} a gate ({most[1]}), widest {widest[0]:.0f} um ({widest[1]}), "
+             f"{fewest[0]} to {most[0]} a gate ({fewest[1]}, {most[1]}), widest {widest[0]:.0f} um ({widest[1]}), "
              f"deepest {deepest[0]} levels to the registers ({deepest[1]})")
 
     if failures:

@@ -61,6 +61,14 @@ set clock_gate_master sg13g2_slgcp_1
 set gate_group_levels {zaffre_rda_b4_lp 32}
 set gate_group_bits [expr {[dict exists $gate_group_levels $level] ? [dict get $gate_group_levels $level] : 0}]
 
+# Reach of a gate's group
+# Where an enable's registers lie farther apart than this, its group is halved by place until each part
+# lies within the reach or would fall below the least bits a gate. A far-flung group needs a deep tree
+# below its gate, which the tree builder balances against the free tree only on average.
+set gate_reach_levels {zaffre_rda_b4_lp {200 16}}
+lassign [expr {[dict exists $gate_reach_levels $level] ? [dict get $gate_reach_levels $level] : {0 0}}] \
+    gate_reach gate_least_bits
+
 set tie_low_master sg13g2_tielo
 set tie_high_master sg13g2_tiehi
 
@@ -153,15 +161,16 @@ set repair_cap_margin 20
 set clock_cluster_size 8
 set clock_skew_limit 0.15
 set macro_clock_lead 0.42
+
+# Clock tree cells
+# The low-power level's trees below the gates were built of drive 1 and 2 cells, whose delay moved most
+# with the wire load that routing adds, so its tree takes cells of drive 4 and up.
+set clock_cell_levels {zaffre_rda_b4_lp {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}}
+set clock_tree_cells [expr {[dict exists $clock_cell_levels $level] ? [dict get $clock_cell_levels $level] : {}}]
+
 set setup_margin 0.15
 set hold_margin 0.03
 set macro_hold_margin 0.10
-
-# Power recovery on the global routes
-# The low-power level downsizes cells while their paths keep the 0.37 ns that the RTL's pipelining
-# for 8.33 ns leaves at 8.70 ns. Zero skips the recovery.
-set power_recovery_levels {zaffre_rda_b4_lp 0.37}
-set power_recovery_slack [expr {[dict exists $power_recovery_levels $level] ? [dict get $power_recovery_levels $level] : 0}]
 
 # Routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -39,7 +39,11 @@ puts "cts: [llength $macro_clock_pins] macro clock pins"
 set_clock_latency -$macro_clock_lead $macro_clock_pins
 
 # Build both trees within the kit's fanout limit
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_skew_limit -latency_as_skew
+set tree_options {}
+if {[llength $clock_tree_cells]} {
+    lappend tree_options -buf_list $clock_tree_cells
+}
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_skew_limit -latency_as_skew {*}$tree_options
 
 # Give a clock net left on its port a buffer
 foreach clock {core_clk rpt_clk} {

@@ -24,6 +24,24 @@ proc split_by_place {sinks count} {
     return [concat [split_by_place $low $first] [split_by_place $high [expr {$count - $first}]]]
 }
 
+# Halve a group while its registers lie farther apart than the reach and each half keeps the least bits
+proc split_by_reach {sinks reach least} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= $reach || [llength $sinks] < 2 * $least} {
+        return [list $sinks]
+    }
+    lassign [split_by_place $sinks 2] low high
+    return [concat [split_by_reach $low $reach $least] [split_by_reach $high $reach $least]]
+}
+
 # Collect the gates by enable and clock
 set gate_sets [dict create]
 foreach inst [$block getInsts] {
@@ -53,8 +71,11 @@ foreach key [dict keys $gate_sets] {
         }
     }
     set count [expr {max(1, int(ceil([llength $sinks] / double($gate_group_bits))))}]
-
     set groups [split_by_place $sinks $count]
+    if {$gate_reach > 0} {
+        set groups [concat {*}[lmap group $groups {split_by_reach $group $gate_reach $gate_least_bits}]]
+        set count [llength $groups]
+    }
 
     # Add gates on the same enable, clock and test enable, or remove the spare ones
     lassign $key enable clock test

@@ -37,12 +37,6 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# Recover power once, after the last setup repair
-if {$power_recovery_slack > 0} {
-    estimate_parasitics -global_routing
-    source [file join [file dirname [info script]] power_recovery.tcl]
-}
-
 # Repair hold on the global routes in both modes, with the wider margin at the macros
 # The extra hold uncertainty on the macro clock pins stands for that margin.
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]

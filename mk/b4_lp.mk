@@ -54,16 +54,17 @@ picture-b4-lp: $(LP_BUILD)/layout/final.def flow/picture.tcl
 check-gating-b4-lp: $(LP_BUILD)/layout/place_detail.def flow/check_gating.py
 	python3 flow/check_gating.py $< $(wildcard $(LP_BUILD)/layout/final.def)
 
-# The same check on copies with one test enable tied low and one lane pin register behind a gate
+# The same check on copies with one test enable tied low, one lane pin register behind a gate and one group
+# under the least bits
 check-gating-fault-b4-lp: $(LP_BUILD)/layout/place_detail.def flow/check_gating.py
 	@mkdir -p $(LP_BUILD)/gating_fault
-	@for kind in test-enable pin-register; do \
+	@for kind in test-enable pin-register small-group; do \
 	    python3 flow/check_gating.py $< --plant $$kind --copy $(LP_BUILD)/gating_fault/$$kind.def || exit 1; \
 	    if python3 flow/check_gating.py $(LP_BUILD)/gating_fault/$$kind.def > $(LP_BUILD)/gating_fault/$$kind.log 2>&1; then \
 	        echo "check-gating-fault: FAIL, the $$kind fault passed"; exit 1; \
 	    fi; \
 	    grep "FAIL" $(LP_BUILD)/gating_fault/$$kind.log | head -n 2; \
-	done; echo "check-gating-fault: PASS, both faults failed the check"
+	done; echo "check-gating-fault: PASS, every fault failed the check"
 
 # Power of the revision against the derivative at the workload, from both sign-off runs
 power-table-b4-lp: flow/power_table.py
