@@ -108,8 +108,9 @@ netlists. It worked cases through gate enables against the tree below each
 gate, skew between gated and free branches, resets alone and in traffic,
 scan shift and capture, the four-state reset check, crossings, the power
 goal and the outline. Resets, scan, the four-state check and crossings
-showed no fault. LP-1 to LP-5 are its findings, and P-1 to P-4 were found
-while planning. Each row names the run or check that covers it, and each was
+showed no fault. LP-1 to LP-5 are its findings, LP-6 was found after
+release 3.0 from sign-off's clock figures, and P-1 to P-4 were found while
+planning. Each row names the run or check that covers it, and each was
 run for the revision (*Floorplan of the low-power revision* and *Power of
 the low-power revision* in the run records).
 
@@ -121,25 +122,25 @@ the low-power revision* in the run records).
    LP-1   medium    The gates of one enable were    After global placement each     ``make check-gating-b4-lp``
                     joined in name order before     enable's registers are dealt    (bits a gate, widest group and
                     placement, so one gate's        out to its gates by halving     depth reported), the clock
-                    registers lay up to 1,636 um    the group along the longer      report, the route log; run
+                    registers lay up to 1,636 um    the group along the longer      report, the route log; runs
                     apart, the tree below it took   side of its box, and each gate  ``route_b4_lp``
                     five levels, and the core_clk   is put amid its registers. The
                     tree had 2,928 buffers against  tree fell to 2,538 buffers.
-                    the derivative's 1,757.         Halving groups further, below
-                                                    16 bits, was tried and left
-                                                    out, as the floorplan record
-                                                    says.
+                    the derivative's 1,757.         Since release 3.1 a group
+                                                    wider than 200 um is halved
+                                                    again while each half keeps 16
+                                                    bits.
    LP-2   medium    The specification's power goal  Bars of the configuration's     sign-off's ``goals`` and
                     of 75 mW still passes with      own, below the goal: 60 mW in   ``power`` checks; the power
                     every bank-stage and queue      all, 13 mW of clock and 25 mW   record ``power_b4_lp``
                     gate held open (about 60 mW),   of sequential power. The power
                     so it cannot show that the      record gives each gate's
                     gates work.                     enable rate at the workload.
-   LP-3   low       Hold repair added 2,638 delay   The live origin gate is dealt   hold cells in the routed
-                    cells against the derivative's  out by place like the inferred  netlist: 1,541 against 1,034;
-                    1,034, most of them on the      gates (20 gates of 32 bits),    sign-off's hold slack
-                    live origin copy, whose 640     so its registers sit near
-                    registers hung on one gate      their gates.
+   LP-3   low       Hold repair added 2,638 delay   The live origin gate is dealt   hold buffers in the repair
+                    cells against the derivative's  out by place like the inferred  logs: 1,320 against the
+                    1,034, most of them on the      gates (26 gates since release   derivative's 1,024 counted the
+                    live origin copy, whose 640     3.1), so its registers sit      same way; sign-off's hold slack
+                    registers hung on one gate      near their gates.
                     across 1,133 um.
    LP-4   low       Hold at the lane pins ended at  None beyond LP-1 and LP-3.      sign-off's ``slack`` check,
                     +0.011 ns after extraction,     Sign-off's hold check is the    fast corner, both modes
@@ -147,16 +148,27 @@ the low-power revision* in the run records).
                     of 0.03 ns.                     repair's aim. The routed
                                                     layout keeps +0.040 ns at
                                                     ``det1_data[49]``.
-   LP-5   low       The plan said that SCE was on   The specification says that     ``make check-gating-b4-lp``
-                    ``scan_en`` in the synthesized  SCE is tied low at synthesis    on the placed and routed
-                    netlist and that gated bits     and joined at scan stitching,   layouts, and
+   LP-5   low       The plan said that SCE was on   The specification says that     ``make check-gating-b4-lp`` on
+                    ``scan_en`` in the synthesized  SCE is tied low at synthesis    the placed and routed layouts,
+                    netlist and that gated bits     and joined at scan stitching,   and
                     keep an ``and2`` for their      and that no inferred gate       ``make check-gating-fault-b4-lp``
                     reset. Neither holds, and no    serves a register with a        on copies with one test enable
-                    check held the gates to the     reset. A netlist check holds    tied low and one lane pin
-                    gating rules.                   every test enable to            register behind a gate
+                    check held the gates to the     reset. A netlist check holds    tied low, one lane pin register
+                    gating rules.                   every test enable to            behind a gate and one group
+                                                                                    under 16 bits
                                                     ``scan_en``, keeps the exempt
                                                     registers off the gates and
-                                                    bounds a gate to 32 bits.
+                                                    holds a gate to 16 to 32 bits.
+   LP-6   medium    The tree builder held the 0.15  Wide groups are halved by       the clock report, the floorplan
+                    ns bound between gated and      place down to 16 bits and the   record's table of gate groups
+                    free branches on average only.  tree takes cells of drive 4     and clock trees
+                    The registers' clock arrivals   and up, which brings the
+                    spread over 0.378 ns at the     spread to 0.218 ns. The
+                    slow corner, the deep trees     specification bounds it by the
+                    below far-flung groups          merge loop's and the SRAM
+                    arriving last, and routing      read's slack (0.62 ns at the
+                    moved the small cells below     slow corner).
+                    the gates most.
    P-1    high      The flow keyed frozen outlines  Outlines are keyed by level,    the floorplan check in CI
                     by bank count, so the revision  and the revision's own is       (``lp-check-floorplan``), which
                     would take the derivative's     frozen at 4.607 mm2.            holds the die to the limits'
@@ -167,11 +179,12 @@ the low-power revision* in the run records).
                     gates' cost: about 1,250 gates  bits a gate, and the gates are
                     of five bits and 3 mW of clock  joined into groups of up to 32
                     load.                           bits.
-   P-3    medium    Downsizing after the tree is    Power is recovered once, after  the route log's recovery
-                    undone by a repair at global    the setup repair on global      record and the routed slack
-                    route, and the 8.33 ns margin   routes, keeping 0.37 ns, with   by class
-                    is given away.                  the merge loops, enables and
-                                                    port paths kept.
+   P-3    medium    Downsizing after the tree is    Release 3.0 recovered power     the power record's table of
+                    undone by a repair at global    once, after the setup repair    closures and the routed slack
+                    route, and the 8.33 ns margin   on global routes, keeping 0.37  by class
+                    is given away.                  ns. It saved 0.011 mW at the
+                                                    workload for 0.35 ns of setup,
+                                                    so release 3.1 takes it out.
    P-4    medium    Exemptions by the wrong         The bank's result registers     the specification's gating
                     reason: the bank's result       are gated, and the pool's loop  table, sign-off's gating check
                     registers have a registered     registers keep their            (``slack``), the pool-queue

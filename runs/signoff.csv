@@ -90,16 +90,16 @@ zaffre_rda_b4_lp,bench_detections_per_cycle,2
 zaffre_rda_b4_lp,bench_hot_bucket_per_cycle,1
 zaffre_rda_b4_lp,bench_pool_hot_per_cycle,0.5
 zaffre_rda_b4_lp,bench_random_accepted_per_cycle,0.217
-zaffre_rda_b4_lp,cell_area_um2,910807
+zaffre_rda_b4_lp,cell_area_um2,913754
 zaffre_rda_b4_lp,core_area_um2,4.51384e+06
 zaffre_rda_b4_lp,die_area_um2,4.60657e+06
 zaffre_rda_b4_lp,excepted_endpoints,80
 zaffre_rda_b4_lp,exceptions,9
-zaffre_rda_b4_lp,hold_slack_ns,0.040431
+zaffre_rda_b4_lp,hold_slack_ns,0.07423
 zaffre_rda_b4_lp,max_delays_ns,8
 zaffre_rda_b4_lp,period_ns,8.7
-zaffre_rda_b4_lp,power_mw,48.7259
-zaffre_rda_b4_lp,setup_slack_ns,0.439076
+zaffre_rda_b4_lp,power_mw,48.6102
+zaffre_rda_b4_lp,setup_slack_ns,0.581618
 zaffre_rda_b4_lp,synth_cells,27942
-zaffre_rda_b4_lp,timed_endpoints,40878
-zaffre_rda_b4_lp,wire_length_um,3.61749e+06
+zaffre_rda_b4_lp,timed_endpoints,40896
+zaffre_rda_b4_lp,wire_length_um,3.61046e+06
