@@ -85,6 +85,9 @@ tree is built.
    ``release_3_0``,         SIGNOFF PASS,    +0.439   0        +0.040           2,051 [3]_  0      4.514
    low-power                clean clone
    revision
+   ``route_b4_lp``,         SIGNOFF PASS,    +0.582   0        +0.074           1,713 [3]_  0      4.514
+   release 3.1              low-power
+                            revision
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -106,6 +109,10 @@ tree is built.
    floorplan gives 1,358.
 .. [11] Incremental route of the 30 nets on the 14 resized cells.
 
+The overflow of ``route_b4_lp`` in release 3.1 comes from the global route
+that ``make lp-congestion`` runs on the routed layout, since the flow's first
+global route is no longer measured that way.
+
 The synthesis slack is the synthesis tool's own estimate with wire loads by
 fan-out and no repair, at four banks. DRC is not run before routing.
 
@@ -118,6 +125,9 @@ hand-off views' timing with sign-off's and changes no layout.
 
 ``power_b4_lp`` compares the power of the derivative and its low-power
 revision on their signed-off layouts and changes neither, so it has no row.
+
+``releases.rst`` holds the release history and the RTL freeze with the
+changes after it. Each release has its own record and row, so it has none.
 
 ``route_congestion`` measures the routed layout of ``cell_liberty`` without
 changing it, so it has no row. It draws the global-route congestion and
