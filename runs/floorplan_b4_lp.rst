@@ -103,13 +103,15 @@ data paths, so the widest group still spans 1,596 um (half perimeter).
 Release 3.1 changes the groups and the clock tree alone, as *Clock tree and
 gate groups* below describes.
 
-``make lp-congestion`` routes the closure run's layout again with 1,736
-tracks over the held-back capacity (Metal2 1,267, Metal3 78, Metal4 371,
-Metal5 20). The excess lies along the west and east edges of the core beside
-the macro columns (594 and 583 tracks) and in the spines between the columns
-(554), at the mouths of the pool pair, as in the derivative. Detailed routing
-ends with no violation, and sign-off's routing and DRC checks pass, so the
-excess stays as the reason why the held-back capacity is not met.
+``make lp-congestion`` routes the closure run's layout again with 1,713
+tracks over the held-back capacity (Metal2 1,248, Metal3 154, Metal4 275,
+Metal5 36), against 1,736 on release 3.0's closure. Counted by gcell, the
+excess lies along the east edge of the core beside the east column (607
+tracks), in the spines between the columns (543) at the mouths of the pool
+pair, along the west edge beside the bank column (356) and elsewhere (207).
+Detailed routing ends with no violation, and sign-off's routing and DRC
+checks pass, so the excess stays as the reason why the held-back capacity is
+not met.
 
 .. figure:: route_congestion_b4_lp.png
 
