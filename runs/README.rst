@@ -143,7 +143,10 @@ planted faults and early constraint check joined it, a run on commit
 to 592 s (9.9 minutes), against CI's 20 minutes. The clean build of release
 3.0 ran beside it, so the times are longer than on an idle machine. The same
 25 steps passed again on commit ``3f921bc``, whose own times add up to
-629 s, also beside the clean build of release 3.0.
+629 s, also beside the clean build of release 3.0. On commit ``8e40af6`` of
+release 3.1, whose gate check plants a third fault (a group under 16 bits),
+the 25 steps passed with own times that add up to 580 s, beside the clean
+build of release 3.1.
 
 .. table:: CI steps on commit ``0e2a1cf``, seconds
 
