@@ -5,6 +5,14 @@ This history holds every release of Zaffre-RDA, newest first, with the clean
 build that made it and its changes from the release before, then the RTL
 freeze and two notes on the figures of the targets tables.
 
+Release 3.1
+-----------
+
+Release 3.1 is commit ``4aacf33``. It changes only the low-power revision's
+layout (gate groups halved by reach, a clock tree of drive 4 and up, no power
+recovery), and its clean build and release bars are in *Release 3.1 from a
+clean checkout*.
+
 Release 3.0
 -----------
 
