@@ -2,12 +2,14 @@
 # Power tables of the low-power revision
 
 import argparse
+import csv
 import hashlib
 import json
 import math
 import os
 import re
 import sys
+import textwrap
 
 FIGURES = (
     ("power_mw", "total"),
@@ -46,6 +48,18 @@ BANK = re.compile(r"^gen_bank\[(\d+)\]\.")
 # Bins of the enable rate, each holding its lower bound
 RATE_BINS = (("under 5%", 0.0, 0.05), ("5% to 25%", 0.05, 0.25), ("25% to 75%", 0.25, 0.75),
              ("over 75%", 0.75, math.inf))
+
+# Columns of the closures file and the rows of its table
+CLOSURE_HEADER = ["closure", "def", "typed_from", "power_mw", "clock_power_mw", "sequential_power_mw",
+                  "combinational_power_mw", "gate_cells", "gate_mw", "below_gate_cells", "below_gate_mw",
+                  "free_clock_cells", "free_clock_mw"]
+CLOSURE_GROUPS = (("power_mw", "total"), ("clock_power_mw", "clock group"),
+                  ("sequential_power_mw", "sequential group"), ("combinational_power_mw", "combinational group"))
+CLOSURE_KINDS = (("gate", "clock gates", "clock gates, cells and power"),
+                 ("below_gate", "clock buffers and inverters below a gate",
+                  "buffers and inverters below a gate, cells, power"),
+                 ("free_clock", "clock buffers and inverters on the free clock",
+                  "buffers and inverters on the free clock, same"))
 
 SUM_TOLERANCE = 0.001
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\(((?:[^"\\]|\\.)+)\)" \{(\S+) (\S+)\}$')
@@ -345,6 +359,33 @@ def read_level(folder, netlist):
     return level
 
 
+# Read the revision's closures, with the figures typed for those whose reports are gone
+def read_closures(path):
+    open_input(path)
+    with open(path, newline="") as handle:
+        lines = list(csv.reader(handle))
+    if not lines or lines[0] != CLOSURE_HEADER:
+        fail(f"unparsed header of {path}")
+    closures = []
+    for number, fields in enumerate(lines[1:], 2):
+        if len(fields) != len(CLOSURE_HEADER) or not fields[0] or not re.fullmatch(r"[0-9a-f]{8}", fields[1]):
+            fail(f"unparsed line {number} of {path}: {','.join(fields)}")
+        closure = {"label": fields[0], "def": fields[1], "typed_from": fields[2], "figures": None}
+        if fields[2] or any(fields[3:]):
+            if not fields[2]:
+                fail(f"line {number} of {path} has typed figures but does not say where they were typed from")
+            try:
+                closure["figures"] = {key: int(value) if key.endswith("_cells") else float(value)
+                                      for key, value in zip(CLOSURE_HEADER[3:], fields[3:])}
+            except ValueError:
+                fail(f"unparsed figure on line {number} of {path}: {','.join(fields)}")
+        closures.append(closure)
+    defs = [closure["def"] for closure in closures]
+    if len(set(defs)) != len(defs):
+        fail(f"a DEF is listed twice in {path}")
+    return closures
+
+
 def unit_of(level, name):
     cell = level["instances"][name][0]
     if MACRO_CELL.match(cell):
@@ -384,11 +425,14 @@ def kind_of(level, name, gated):
     return "other logic"
 
 
-def table(caption, head, rows):
-    widths = [max(len(row[column]) for row in [head] + rows) for column in range(len(head))]
+def table(caption, head, rows, continued=()):
+    heads = [head] + list(continued)
+    widths = [max(len(row[column]) for row in heads + rows) for column in range(len(head))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [f".. table:: {caption}", "", "   " + rule,
-             "   " + "  ".join(f"{cell:<{width}}" for cell, width in zip(head, widths)).rstrip(), "   " + rule]
+    lines = [f".. table:: {caption}", "", "   " + rule]
+    for row in heads:
+        lines.append("   " + "  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append("   " + rule)
     for row in rows:
         lines.append("   " + "  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip())
     lines.append("   " + rule)
@@ -439,8 +483,11 @@ def main():
                         help="sign-off folder of the derivative's power run and its routed netlist")
     parser.add_argument("--revision", nargs=2, required=True, metavar=("SIGNOFF", "NETLIST"),
                         help="sign-off folder of the revision's run and its routed netlist")
+    parser.add_argument("--closures", required=True, metavar="CSV",
+                        help="the revision's closures by DEF, with figures typed for the earlier ones")
     parser.add_argument("--rst", required=True, help="write the tables as reStructuredText here")
     arguments = parser.parse_args()
+    closures = read_closures(arguments.closures)
     base = read_level(*arguments.derivative)
     low = read_level(*arguments.revision)
     names = (base["name"], low["name"])
@@ -572,6 +619,36 @@ def main():
     lines += table(f"Gated register groups of the revision open on {100 * RATE_BINS[1][1]:.0f}% of cycles or more "
                    f"({sum(item[2] for item in busy)} bits, banks together)",
                    ["register group", "bits", "gates driving it", "enable rate"], rows)
+
+    # Set the revision's closures side by side, the earlier ones as typed
+    own = [closure for closure in closures if closure["def"] == low["def"]]
+    if len(own) != 1:
+        fail(f"the revision's DEF {low['def']} is not listed in {arguments.closures}")
+    if own[0]["figures"] is not None:
+        fail(f"{arguments.closures} has typed figures for DEF {low['def']}, whose reports are read here")
+    blank = [closure["def"] for closure in closures if closure["figures"] is None and closure is not own[0]]
+    if blank:
+        fail(f"{arguments.closures} gives no figures for DEF {blank[0]}, whose reports are not read here")
+    own[0]["figures"] = {key: low["figures"][key] for key, _ in CLOSURE_GROUPS}
+    for key, kind, _ in CLOSURE_KINDS:
+        if kind not in low_kinds:
+            fail(f"{low['name']}: no {kind} in the instance table")
+        own[0]["figures"][f"{key}_cells"], own[0]["figures"][f"{key}_mw"] = low_kinds[kind]
+    rows = [[label] + [f"{closure['figures'][key]:.3f}" for closure in closures] for key, label in CLOSURE_GROUPS]
+    for key, _, label in CLOSURE_KINDS:
+        rows.append([label] + [f"{closure['figures'][key + '_cells']:,}, {closure['figures'][key + '_mw']:.3f}"
+                               for closure in closures])
+    lines += [f".. Generated by flow/power_table.py from {arguments.closures} and --revision "
+              + " ".join(arguments.revision), ""]
+    lines += table("Power of the revision's closures, mW",
+                   ["figure"] + [closure["label"] for closure in closures], rows,
+                   [["", *(f"DEF {closure['def']}" for closure in closures)],
+                    ["", *("from reports" if closure is own[0] else "typed" for closure in closures)]])
+    typed = [f"The {closure['label']} column is typed from {closure['typed_from']}." for closure in closures
+             if closure is not own[0]]
+    if typed:
+        lines += textwrap.wrap(" ".join(typed), 76) + [""]
+    note(f"{low['name']}: {len(closures)} closures, {len(typed)} of them typed in {arguments.closures}")
 
     text = "\n".join(lines)
     print(text)

@@ -66,9 +66,10 @@ check-gating-fault-b4-lp: $(LP_BUILD)/layout/place_detail.def flow/check_gating.
 	    grep "FAIL" $(LP_BUILD)/gating_fault/$$kind.log | head -n 2; \
 	done; echo "check-gating-fault: PASS, every fault failed the check"
 
-# Power of the revision against the derivative at the workload, from both sign-off runs
-power-table-b4-lp: flow/power_table.py
+# Power of the revision against the derivative at the workload, from both sign-off runs, and its closures
+power-table-b4-lp: flow/power_table.py runs/power_b4_lp_closures.csv
 	test -f $(BUILD)/signoff/b4_power/report.json || \
 	    signoff run $(B4_CONFIG) --only power -j 4 --out $(BUILD)/signoff/b4_power
 	python3 flow/power_table.py --derivative $(BUILD)/signoff/b4_power $(B4_BUILD)/layout/zaffre_rda_final.v \
-	    --revision $(BUILD)/signoff/b4_lp $(LP_BUILD)/layout/zaffre_rda_final.v --rst $(LP_BUILD)/power_tables.rst
+	    --revision $(BUILD)/signoff/b4_lp $(LP_BUILD)/layout/zaffre_rda_final.v \
+	    --closures runs/power_b4_lp_closures.csv --rst $(LP_BUILD)/power_tables.rst
