@@ -31,8 +31,12 @@ read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # Leave scan flops, hold delays and fill to layout
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 
-# Read the RTL
-set sources [lsort [glob $root/rtl/*.v]]
+# Read the RTL, from a patched copy for the metal-only revision
+set rtl_dir $root/rtl
+if {[info exists env(RTL_DIR)] && $env(RTL_DIR) ne ""} {
+    set rtl_dir [file normalize $env(RTL_DIR)]
+}
+set sources [lsort [glob $rtl_dir/*.v]]
 read_rtl -top zaffre_rda -parameter BANK_COUNT=$bank_count $sources
 
 # Keep every register of the RTL under its own name and polarity
