@@ -21,6 +21,8 @@ help:
 	@echo "make eco-125    the 125 MHz timing ECO rounds on the routed layout into $(BUILD)/eco_125"
 	@echo "make eco-125-gds eco-125-check  its GDS and its check against the frozen layout"
 	@echo "make views      hand-off views of the base and both revisions into $(BUILD)/handoff"
+	@echo "make signoff-metal  the metal-only revision on the routed layout, its masks, sign-off and views into $(BUILD)/metal"
+	@echo "make metal-function the revision's lock, design and bench on the patched RTL and testbench"
 	@echo "make b4-TARGET  any flow target on the four-bank derivative, into $(BUILD)/b4 (b4-synth, b4-place, b4-route, b4-gds)"
 	@echo "make signoff-b4 the derivative to GDS, its sign-off, own checks and views; function-b4, checks-b4, views-b4, release-b4"
 	@echo "make bench-b4   the testbench runs at four banks; latency-b4 and latency-b4-fault the write-latency check"
@@ -42,6 +44,8 @@ include tools/tools.mk
 -include tools/handoff.mk
 -include tools/eco.mk
 -include mk/eco.mk
+-include tools/metal.mk
+-include mk/metal.mk
 -include tools/bench.mk
 include mk/model.mk
 -include mk/latency.mk
@@ -86,7 +90,7 @@ clean:
 
 # Everything that CI runs, each step reported, with a count at the end
 CI_STEPS = function synth layout-gate place eqcheck-place lane-registers early check-floorplan scan-sim xcheck xcheck-netlist latency latency-fault \
-           bench-b4 latency-b4 b4-synth b4-place b4-early function-b4 lp-synth lp-place lp-check-floorplan check-gating-b4-lp check-gating-fault-b4-lp early-b4-lp
+           metal-function metal-released-bench bench-b4 latency-b4 b4-synth b4-place b4-early function-b4 lp-synth lp-place lp-check-floorplan check-gating-b4-lp check-gating-fault-b4-lp early-b4-lp
 
 ci:
 	@passed=0; failed=0; for target in $(CI_STEPS); do \
@@ -109,11 +113,13 @@ signoff:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco
 	signoff run $(ECO_125_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_125
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory signoff-metal
 	$(MAKE) --no-print-directory signoff-b4
 	$(MAKE) --no-print-directory signoff-b4-128
 	$(MAKE) --no-print-directory signoff-b4-lp
 
-# Release bars of the base, both revisions, the four-bank derivative, its 128 MHz grade and its low-power revision,
+# Release bars of the base, both timing revisions, the metal-only revision, the four-bank derivative, its 128 MHz
+# grade and its low-power revision,
 # on the layouts that make signoff built, and the SRAM read ceiling of the derivative
 # Each run is made, so that a failing one does not hide the verdicts of the others.
 release:
@@ -121,6 +127,7 @@ release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release || failed=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco || failed=1; \
 	signoff run $(ECO_125_SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff/release_eco_125 || failed=1; \
+	$(MAKE) --no-print-directory release-metal || failed=1; \
 	$(MAKE) --no-print-directory release-b4 || failed=1; \
 	$(MAKE) --no-print-directory release-b4-128 || failed=1; \
 	$(MAKE) --no-print-directory release-b4-lp || failed=1; \

@@ -103,3 +103,20 @@ zaffre_rda_b4_lp,setup_slack_ns,0.581618
 zaffre_rda_b4_lp,synth_cells,27942
 zaffre_rda_b4_lp,timed_endpoints,40896
 zaffre_rda_b4_lp,wire_length_um,3.61046e+06
+zaffre_rda_metal,bench_detections_per_cycle,2
+zaffre_rda_metal,bench_hot_bucket_per_cycle,1
+zaffre_rda_metal,bench_pool_hot_per_cycle,0.5
+zaffre_rda_metal,bench_random_accepted_per_cycle,0.18
+zaffre_rda_metal,cell_area_um2,852712
+zaffre_rda_metal,core_area_um2,3.94792e+06
+zaffre_rda_metal,die_area_um2,4.03467e+06
+zaffre_rda_metal,excepted_endpoints,80
+zaffre_rda_metal,exceptions,9
+zaffre_rda_metal,hold_slack_ns,0.050025
+zaffre_rda_metal,max_delays_ns,8
+zaffre_rda_metal,period_ns,8.7
+zaffre_rda_metal,power_mw,73.4474
+zaffre_rda_metal,setup_slack_ns,0.318003
+zaffre_rda_metal,synth_cells,35169
+zaffre_rda_metal,timed_endpoints,34282
+zaffre_rda_metal,wire_length_um,3.13039e+06
