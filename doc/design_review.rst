@@ -3,11 +3,12 @@ Zaffre-RDA design review
 
 The plan was reviewed before design work against the requirements, in three
 passes that each hunted one kind of failure: ordinary operation, limits with
-errors and mode changes, and budgets. A second review of the plan added
-DR-14 to DR-18. Every finding below held for the plan, and the specification
-carries its fix. The last column names the testbench run (``+test=NAME`` of
-the top-level testbench), model or flow step that covers it. The status of
-each run is in the run table (*Zaffre-RDA runs*).
+errors and mode changes, and budgets. A second review of the plan added DR-14
+to DR-18, and a review of the metal-only revision's plan added M-1 and M-2.
+Every finding below held for the plan, and the specification carries its fix.
+The last column names the testbench run (``+test=NAME`` of the top-level
+testbench), model or flow step that covers it. The status of each run is in
+the run table (*Zaffre-RDA runs*).
 
 .. table:: Findings
 
@@ -191,4 +192,20 @@ the low-power revision* in the run records).
                     enable and can be gated, the    multiplexers.                   class slack
                     pool's loop registers have
                     late enables.
+   M-1    high      The plan took bit 0 of the      The register is kept, and its   ``pool_full`` of the revision's
+                    summary word for a constant 0   next state becomes the old one  bench, whose last summary has
+                    and put a spare flop on the     or the pool source's pop,       65,535 drops; sign-off's
+                    FIFO's write-data pin. That     through a spare nand2 and an    ``equiv`` of the layout against
+                    bit is the drop count's low     inverter. The summary word is   the synthesis of the patched
+                    bit, so one dropped record      unchanged and the register      RTL; the planted fault with bit
+                    would read as 0 (0xFFFF as      stays in its scan chain.        0 held at 0
+                    0xFFFE), and the layout could
+                    not match the patched RTL.
+   M-2    high      A spare flop driving the        No spare flop drives the pin.   sign-off's ``slack`` at both
+                    FIFO's write-data pin misses    The register's output route     corners in both modes on the
+                    hold at the slow corner: the    stays as released, with its     revision; its ``frozen`` check
+                    pin wants about 1.03 ns         hold buffers, and only its D    of placement, base layers and
+                    against a clock 0.42 ns early,  side changes.                   the clock tree
+                    and a metal-only change cannot
+                    add a delay cell.
    =====  ========  ==============================  ==============================  ===============================

@@ -106,6 +106,29 @@ gates and four inverters. Its input delay of 4.5 ns leaves 5.2 ns of the
 kept 2.4 ns of slack at the slow corner in the layout of run
 ``repair_extraction``.
 
+Report word of the metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only revision ``zaffre_rda_metal`` has the ports, pins, timing
+and summary word of ``zaffre_rda``. Bit 0 of its report words tells you
+where the reported entry is held. A hot defect held in a chain of the
+overflow pool is served at half the rate of one held in its bucket, so the
+share of pooled reports shows how crowded the table runs for the
+``BIN_SHIFT`` and ``HASH_SEED`` that you set. Software written for the block
+must ignore bit 0 of a report word, as it must ignore every reserved bit.
+
+.. table:: Report word of the revision, ``rpt_tlast`` low
+
+   =======  ===========  ===================================================
+   bits     field        meaning
+   =======  ===========  ===================================================
+   63:2     as the       ``by_peak``, ``by_count``, ``cell_y``, ``cell_x``,
+            block        ``dies``, ``peak`` and ``box``
+   1        reserved     0
+   0        pooled       1 when the entry is held in the overflow pool, 0
+                         when it is held in its bucket
+   =======  ===========  ===================================================
+
 Configuration registers
 -----------------------
 

@@ -668,6 +668,47 @@ cell by cell, and has the 8.33 ns period and the 5% share as goals. The
 project's own ECO check holds the macros, the pins and the die to the frozen
 layout, and counts moved instances into the 5% as well.
 
+Metal-only revision
+-------------------
+
+The metal-only revision ``zaffre_rda_metal`` changes one function of the
+115 MHz block in its metal and via layers alone, as a late fix to a block
+whose base layers are already made. Bit 0 of a report word (``rpt_tlast``
+low), reserved and 0 in the block, becomes ``pooled``. It is 1 when the
+reported entry is held in the overflow pool and 0 when it is held in its
+bucket. Bit 1 stays reserved at 0, and the summary word is unchanged, with
+the drop count in bits 15:0. A hot defect held in a chain is served at half
+the rate of one held in its bucket (`Chained rate`_), so the share of pooled
+reports tells the host how crowded the table runs for its ``BIN_SHIFT`` and
+``HASH_SEED``.
+
+In the RTL, bit 0 of the report word is the pool source's pop in the report
+multiplexer (``pop[BANK_COUNT]``, a report taken with the pool granted). The
+revision's RTL and testbench are patches to copies of the block's, so the
+block's RTL, testbench and scripts stay as released.
+
+The register of that bit, ``fifo_wr_data[0]``, exists in the block, because
+bit 0 of the summary word is the drop count's low bit. It keeps its place,
+its scan connection and its routed output to the report FIFO's write-data
+pin, whose hold buffers it needs (the pin's hold at the slow corner is about
+1.03 ns against a clock that is 0.42 ns early). Its next state was 0 for a
+report word, the drop count's bit 0 for a summary word and its own value
+otherwise, so the new next state is the old one or ``pop[BANK_COUNT]``. Two
+spare cells of the spare group beside the register make it as the nand2 of
+the inverted old next state and the inverted pop. The inverted pop is taken
+from the inverter that feeds the pool source's credit register, because the
+pop net's own driver, a drive-1 and2, lies on the block's worst path and a
+nor2 tapped there left that path 0.20 ns worse. No cell is added, removed,
+moved or resized, and fill stays in place. The touched nets are routed again
+with every other net's wiring held as it is.
+
+The revision is signed off with a configuration of its own that includes the
+block's limits. It proves the layout equal to the synthesis of the patched
+RTL, holds ports, pins, their order, the outline, the placement, the base
+layers and the clock tree to the released layout, and holds TopVia1 and the
+layers above it unchanged. Its goals are no cell added, removed, moved or
+resized.
+
 128 MHz grade of the four-bank derivative
 -----------------------------------------
 

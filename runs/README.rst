@@ -101,6 +101,9 @@ tree is built.
    ``release_3_1``,         SIGNOFF PASS,    +0.582   0        +0.074           1,713 [3]_  0      4.514
    low-power                clean clone
    revision
+   ``eco_metal``            SIGNOFF PASS,    +0.318   0        +0.050           none [12]_  0      3.948
+                            metal-only
+                            revision
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -121,6 +124,8 @@ tree is built.
    clock-tree database; the flow's own first global route of the same
    floorplan gives 1,358.
 .. [11] Incremental route of the 30 nets on the 14 resized cells.
+.. [12] Incremental route of the 6 nets on the two rewired spare cells, with
+   every other net's wiring held.
 
 The overflow of ``route_b4_lp`` in release 3.1 comes from the global route
 that ``make lp-congestion`` runs on the routed layout, since the flow's first
