@@ -164,7 +164,11 @@ to 592 s (9.9 minutes), against CI's 20 minutes. The clean build of release
 629 s, also beside the clean build of release 3.0. On commit ``8e40af6`` of
 release 3.1, whose gate check plants a third fault (a group under 16 bits),
 the 25 steps passed with own times that add up to 580 s, beside the clean
-build of release 3.1.
+build of release 3.1. On commit ``fa4f7ac``, which adds the metal-only
+revision's lock, design and bench on the patched copies (``metal-function``,
+28 s) and the released bench on the patched RTL (``metal-released-bench``,
+85 s), 27 steps passed with own times that add up to 792 s (13.2 minutes),
+beside the clean build of release 4.0.
 
 .. table:: CI steps on commit ``0e2a1cf``, seconds
 
