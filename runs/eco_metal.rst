@@ -231,8 +231,27 @@ logic. The survivors are the released block's three in ``rda_pool.v``
 (*Mutants*), and no mutant of this draw fell on the new
 line, so only the planted fault tests it there.
 
+Views
+-----
+
+``make views-metal`` wrote the revision's GDS, LEF, Liberty, netlists, SPEF
+and SDC into ``build/handoff/metal`` in 4.4 minutes, and ``check-handoff``
+timed them against sign-off's run::
+
+   check_handoff: build/signoff/metal/report.json: zaffre_rda_metal, PASS, on this layout, views at most 0.001 ns better and 0.001 ns worse
+   check_handoff: func slow_1p08V_125C setup: views +0.3180 ns with zaffre_rda_slow_1p08V_125C.spef, sign-off +0.3180 ns, difference -0.0000 ns
+   check_handoff: 0 misses
+
 Not run
 -------
+
+* Two other draws of mutants, ``--seed 2`` and ``--seed 3``, were run for
+  review on the patched RTL. Both met the bars, and neither drew the new
+  line. Their 3 and 6 survivors lie in logic that the revision does not
+  change (``rda_config.v`` line 126, ``rda_report_fifo.v`` line 110,
+  ``rda_clock_gate.v`` line 10, ``rda_pool.v`` lines 198 and 472,
+  ``rda_bank.v`` line 88, ``rda_report_mux.v`` line 116), and no test was
+  added for them.
 
 * The stage's choice was judged by its own timing and one whole sign-off;
   the other three forms of the table were judged by the stage's timing
