@@ -104,6 +104,22 @@ tree is built.
    ``eco_metal``            SIGNOFF PASS,    +0.318   0        +0.050           none [12]_  0      3.948
                             metal-only
                             revision
+   ``release_4_0``          SIGNOFF PASS     +0.684   0        +0.050           1,977 [3]_  0      3.948
+                            115, 125 MHz,
+                            OPEN 120 MHz
+                            [8]_, clean
+                            clone
+   ``release_4_0``,         SIGNOFF PASS,    +0.318   0        +0.050           none [12]_  0      3.948
+   metal-only               clean clone
+   revision
+   ``release_4_0``,         SIGNOFF PASS,    +0.879   0        +0.065           1,358 [3]_  0      4.742
+   four banks               clean clone
+   ``release_4_0``,         SIGNOFF PASS     +0.153   0        +0.065           none [11]_  0      4.742
+   128 MHz grade            at 7.81 ns,
+                            clean clone
+   ``release_4_0``,         SIGNOFF PASS,    +0.582   0        +0.074           1,713 [3]_  0      4.514
+   low-power                clean clone
+   revision
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;

@@ -5,6 +5,17 @@ This history holds every release of Zaffre-RDA, newest first, with the clean
 build that made it and its changes from the release before, then the RTL
 freeze and two notes on the figures of the targets tables.
 
+Release 4.0
+-----------
+
+Release 4.0 is commit ``fa4f7ac``. It adds the metal-only revision
+``zaffre_rda_metal``, which sets bit 0 of a report word for an entry held in
+the overflow pool with two spare cells of the 115 MHz block and changes
+Metal2 to Metal5 and Via1 to Via4 alone (*Metal-only revision with the
+pooled bit*). The low-power revision's power script now prints its closures
+table, with the earlier columns marked as typed. Every released layout is
+unchanged, and the clean build is in *Release 4.0 from a clean checkout*.
+
 Release 3.1
 -----------
 
