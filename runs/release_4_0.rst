@@ -110,22 +110,23 @@ Release bars
 ------------
 
 ``make release`` started on the same build when ``make signoff`` ended, at
-about 14 minutes a level. Four levels had ended when this record was
-written, 61 minutes in::
+about 10 to 14 minutes a level. Six levels had ended when this record was
+written, 75 minutes in::
 
    SIGNOFF PASS zaffre_rda: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL zaffre_rda_120 (not signed off): 29 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults
    SIGNOFF PASS zaffre_rda_125: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS zaffre_rda_metal: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS zaffre_rda_b4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS zaffre_rda_b4_128: 31 passed; not applicable: rebuilt, levels, faults
 
-The block, its 125 MHz revision and the metal-only revision pass the
-release bars. The 120 MHz revision fails them on its two ``tool:`` rows, as
+The block, its 125 MHz revision, the metal-only revision, the derivative and
+its grade pass the release bars. The 120 MHz revision fails them on its two ``tool:`` rows, as
 in every release since 1.1, since the bars allow no open item. Each run left
 out the kit's extra DRC rules, as sign-off does for a release of over 10,000
-cells. The release bars of the derivative, its grade and the low-power
-revision and the SRAM-read ceiling were still running, and their verdicts are
-not in this record. Their whole sign-off runs in ``make signoff`` above
-passed.
+cells. The release bars of the low-power revision and the SRAM-read ceiling were
+still running, and their verdicts are not in this record. The revision's
+whole sign-off run in ``make signoff`` above passed.
 
 Figures
 -------
@@ -156,9 +157,8 @@ Not run
 -------
 
 * The kit's extra DRC rules in the release runs.
-* The release bars of ``zaffre_rda_b4``, ``zaffre_rda_b4_128`` and
-  ``zaffre_rda_b4_lp`` and ``make ceiling-b4`` had not ended when this record
-  was written.
+* The release bars of ``zaffre_rda_b4_lp`` and ``make ceiling-b4`` had not
+  ended when this record was written.
 * The protocol models run outside CI and this build. Their last run is in
   *Protocol models*.
 * The antenna deck with the stricter diode rule was not run on the
