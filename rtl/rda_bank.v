@@ -1,6 +1,8 @@
 // Bucket bank
 
-module rda_bank (
+module rda_bank #(
+    parameter REPORT_CREDITS = 6
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire [1:0]  live_tolerance,
@@ -39,7 +41,7 @@ module rda_bank (
     output wire [63:0] mem_wr_data
 );
 
-    localparam [2:0] CREDITS = 3'd4;
+    localparam [2:0] POOL_CREDITS = 3'd4;
 
     // Count the dies of a bitmap
     function [4:0] die_count;
@@ -70,7 +72,7 @@ module rda_bank (
     reg [2:0]  update_count;
 
     reg [2:0]  pool_credits;
-    reg [2:0]  report_credits;
+    reg [3:0]  report_credits;
 
     wire [47:0] queue_head  = queue_record[queue_read_ptr];
     wire [17:0] update_head = update_entry[update_read_ptr];
@@ -78,8 +80,11 @@ module rda_bank (
     // Issue link updates ahead of records
     wire update_waiting = (update_count != 3'd0);
     wire issue_update   = update_waiting & ~clear_active;
+    // Spend a report credit on the cycle it returns, to keep the loop to the report
+    // multiplexer within the credits
+    wire report_credit_free = (report_credits != 4'd0) | rpt_credit;
     wire issue_record   = ~update_waiting & ~clear_active & (queue_count != 3'd0) &
-                          (pool_credits != 3'd0) & (report_credits != 3'd0);
+                          (pool_credits != 3'd0) & report_credit_free;
 
     assign mem_rd_en   = issue_update | issue_record;
     assign mem_rd_addr = update_waiting ? update_head[17:9] : queue_head[26:18];
@@ -281,11 +286,11 @@ module rda_bank (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pool_credits   <= CREDITS;
-            report_credits <= CREDITS;
+            pool_credits   <= POOL_CREDITS;
+            report_credits <= REPORT_CREDITS[3:0];
         end else begin
             pool_credits   <= pool_credits + {2'b00, pool_return} + {2'b00, req_credit} - {2'b00, issue_record};
-            report_credits <= report_credits + {2'b00, report_return} + {2'b00, rpt_credit} - {2'b00, issue_record};
+            report_credits <= report_credits + {3'b000, report_return} + {3'b000, rpt_credit} - {3'b000, issue_record};
         end
     end
 
@@ -368,7 +373,7 @@ module rda_bank (
             idle_q <= (queue_count == 3'd0) & (update_count == 3'd0) &
                       ~read_valid & ~merge_valid & ~result_valid &
                       ~req_valid_q & ~rpt_valid_q & ~in_credit_q &
-                      (pool_credits == CREDITS) & (report_credits == CREDITS);
+                      (pool_credits == POOL_CREDITS) & (report_credits == REPORT_CREDITS[3:0]);
         end
     end
 

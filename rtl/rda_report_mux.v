@@ -1,7 +1,9 @@
 // Report multiplexer
 
 module rda_report_mux #(
-    parameter SOURCES = 5
+    parameter SOURCES      = 5,
+    parameter BANK_CREDITS = 6,
+    parameter POOL_CREDITS = 4
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
@@ -35,19 +37,47 @@ module rda_report_mux #(
         end
     end
 
-    // Report queues, four entries a source
-    reg [WIDTH-1:0] queue [0:SOURCES*4-1];
-    reg [1:0]       queue_head [0:SOURCES-1];
-    reg [1:0]       queue_tail [0:SOURCES-1];
-    reg [2:0]       queue_count [0:SOURCES-1];
-    reg [SOURCES-1:0] waiting;
+    // Report queues, one entry for each report credit of the source, the pool last
+    wire [WIDTH-1:0]  head_word [0:SOURCES-1];
+    reg  [SOURCES-1:0] pop;
+    wire [SOURCES-1:0] waiting;
 
-    always @(*) begin : find_waiting
-        integer s;
-        for (s = 0; s < SOURCES; s = s + 1) begin
-            waiting[s] = queue_count[s] != 3'd0;
+    genvar source;
+    generate
+        for (source = 0; source < SOURCES; source = source + 1) begin : gen_queue
+            localparam DEPTH = (source == SOURCES - 1) ? POOL_CREDITS : BANK_CREDITS;
+
+            reg [WIDTH-1:0] entry [0:DEPTH-1];
+            reg [2:0]       head;
+            reg [2:0]       tail;
+            reg [3:0]       count;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    head  <= 3'd0;
+                    tail  <= 3'd0;
+                    count <= 4'd0;
+                end else begin
+                    if (pop[source]) begin
+                        head <= (head == DEPTH - 1) ? 3'd0 : head + 3'd1;
+                    end
+                    if (src_valid[source]) begin
+                        tail <= (tail == DEPTH - 1) ? 3'd0 : tail + 3'd1;
+                    end
+                    count <= count + {3'b0, src_valid[source]} - {3'b0, pop[source]};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (src_valid[source]) begin
+                    entry[tail] <= incoming[source];
+                end
+            end
+
+            assign head_word[source] = entry[head];
+            assign waiting[source]   = count != 4'd0;
         end
-    end
+    endgenerate
 
     // Pick the next waiting source after the last one served
     reg [2:0]         last_served;
@@ -77,11 +107,12 @@ module rda_report_mux #(
     wire load = ~fifo_wr_valid | fifo_wr_ready;
     wire take_report = load & grant_found;
 
-    // Send the summary once, after every queued report
+    // Send the summary once, after every queued report. Signal it taken only on the
+    // edge at which the FIFO takes it from the output register, since a core reset
+    // loses a word still waiting there.
     reg  summary_done;
+    reg  summary_held;
     wire take_summary = load & ~grant_found & ~|src_valid & summary_valid & ~summary_done;
-
-    reg [SOURCES-1:0] pop;
 
     always @(*) begin : find_pop
         integer s;
@@ -91,7 +122,7 @@ module rda_report_mux #(
     end
 
     // Form the report word, inverting the hash with the live seed
-    wire [WIDTH-1:0] chosen = queue[{grant_index, queue_head[grant_index]}];
+    wire [WIDTH-1:0] chosen = head_word[grant_index];
     wire [1:0]  chosen_reason = chosen[61:60];
     wire [8:0]  chosen_bucket = chosen[59:51];
     wire [15:0] chosen_dies = chosen[50:35];
@@ -108,34 +139,12 @@ module rda_report_mux #(
     // The bank half of the seed plays no part in the inverse
     wire [6:0]  seed_bank_half_unused = live_seed[15:9];
 
-    // Queue control
-    always @(posedge clk) begin : update_queues
-        integer s;
+    // Round-robin pointer
+    always @(posedge clk) begin
         if (!rst_n) begin
-            for (s = 0; s < SOURCES; s = s + 1) begin
-                queue_head[s]  <= 2'd0;
-                queue_tail[s]  <= 2'd0;
-                queue_count[s] <= 3'd0;
-            end
             last_served <= SOURCES - 1;
-        end else begin
-            for (s = 0; s < SOURCES; s = s + 1) begin
-                queue_head[s]  <= queue_head[s] + {1'b0, pop[s]};
-                queue_tail[s]  <= queue_tail[s] + {1'b0, src_valid[s]};
-                queue_count[s] <= queue_count[s] + {2'b0, src_valid[s]} - {2'b0, pop[s]};
-            end
-            if (take_report) begin
-                last_served <= grant_index;
-            end
-        end
-    end
-
-    always @(posedge clk) begin : write_queues
-        integer s;
-        for (s = 0; s < SOURCES; s = s + 1) begin
-            if (src_valid[s]) begin
-                queue[{s[2:0], queue_tail[s]}] <= incoming[s];
-            end
+        end else if (take_report) begin
+            last_served <= grant_index;
         end
     end
 
@@ -161,11 +170,13 @@ module rda_report_mux #(
         if (!rst_n) begin
             src_credit    <= {SOURCES{1'b0}};
             summary_taken <= 1'b0;
+            summary_held  <= 1'b0;
             summary_done  <= 1'b0;
             idle          <= 1'b0;
         end else begin
             src_credit    <= pop;
-            summary_taken <= take_summary;
+            summary_held  <= take_summary | (summary_held & ~fifo_wr_ready);
+            summary_taken <= summary_held & fifo_wr_ready;
             summary_done  <= summary_valid & (summary_done | take_summary);
             idle          <= ~|waiting & ~|src_valid & ~fifo_wr_valid;
         end

@@ -32,6 +32,11 @@ module zaffre_rda #(
 
     localparam SOURCES = BANK_COUNT + 1;
 
+    // Report credits of a bank cover its six-cycle loop from issue to the credit's
+    // return, so that a bank whose every record reports keeps one record a cycle
+    localparam BANK_REPORT_CREDITS = 6;
+    localparam POOL_REPORT_CREDITS = 4;
+
     // Chains are stitched after placement
     assign scan_out = 9'b0;
 
@@ -221,7 +226,9 @@ module zaffre_rda #(
             wire [8:0]  mem_wr_addr;
             wire [63:0] mem_wr_data;
 
-            rda_bank u_bank (
+            rda_bank #(
+                .REPORT_CREDITS      (BANK_REPORT_CREDITS)
+            ) u_bank (
                 .clk                 (core_clk),
                 .rst_n               (core_rst_q_n),
                 .live_tolerance      (live_tolerance),
@@ -397,7 +404,9 @@ module zaffre_rda #(
 
     // Reports into the FIFO
     rda_report_mux #(
-        .SOURCES (SOURCES)
+        .SOURCES      (SOURCES),
+        .BANK_CREDITS (BANK_REPORT_CREDITS),
+        .POOL_CREDITS (POOL_REPORT_CREDITS)
     ) u_report_mux (
         .clk             (core_clk),
         .rst_n           (core_rst_q_n),
