@@ -22,6 +22,10 @@ if {[info exists ::CORE_PERIOD] && $::CORE_PERIOD ne ""} {
     set core_period $::env(CORE_PERIOD)
 }
 set rpt_period 10.0
+
+# Bound the crossings at 90% of the shorter functional period of the level
+set crossing_delay [expr {floor(90.0 * min($core_period, $rpt_period) + 0.001) / 100.0}]
+
 set core_setup_uncertainty 0.261
 set rpt_setup_uncertainty 0.30
 if {$mode eq "shift"} {
@@ -132,10 +136,11 @@ set_output_delay {*}$rpt_arrival -min 0.0 [get_ports {scan_out[8]}]
 # Report FIFO crossings
 # The two clocks are asynchronous, and only the two-flop synchronizers of the
 # report FIFO take signals across. Clock groups would leave these paths without
-# a bound, so each crossing gets a maximum delay of 8.0 ns instead. That is below
-# the shortest source period (8.33 ns in the 120 MHz revision), so a synchronizer
-# never sees two Gray steps or two handshake edges of one source in flight.
-set crossing_delay 8.0
+# a bound, so each crossing gets a maximum delay instead. The bound is 90% of the
+# shorter functional period of the level, so it stays below the period of either
+# source at every core period, in shift mode too, and a synchronizer never sees
+# two Gray steps or two handshake edges of one source in flight. The 10% covers
+# the skew between the launching flops, since clock latency is ignored here.
 
 # Write pointer into the report domain
 set write_gray [get_cells {u_report_fifo.wr_gray*}]

@@ -26,3 +26,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# Crossings are bound at 90% of the shorter functional period, as the constraints derive it
+[timing]
+max_delay_ns = 7.83

@@ -47,3 +47,7 @@ max = 7.81
 figure = "eco_changed_share"
 value = "(cells_added + cells_removed + cells_resized) / placed_cells"
 max = 0.05
+
+# Crossings are bound at 90% of the shorter functional period, as the constraints derive it
+[timing]
+max_delay_ns = 7.02

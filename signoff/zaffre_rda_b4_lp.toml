@@ -42,3 +42,7 @@ max = 13.0
 [[goal]]
 figure = "sequential_power_mw"
 max = 25.0
+
+# Crossings are bound at 90% of the shorter functional period, as the constraints derive it
+[timing]
+max_delay_ns = 7.83

@@ -57,3 +57,7 @@ max = 0
 [[fault]]
 patch = "tests/faults/metal_pooled_low.patch"
 fails = "bench"
+
+# Crossings are bound at 90% of the shorter functional period, as the constraints derive it
+[timing]
+max_delay_ns = 7.83
