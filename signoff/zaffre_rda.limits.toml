@@ -2,10 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # twice the planned 31,000 cells
+cells = 31000                  # planned size; the standard ratio of 1.5 makes 46,500 synthesized cells the ceiling
 
 [limits]
-size_ratio = 1.0               # so that 62,000 synthesized cells is the ceiling
 ir_drop_pct = 3.0              # static drop per rail
 
 [routing]

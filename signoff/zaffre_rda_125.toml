@@ -5,9 +5,10 @@ name = "zaffre_rda_125"
 design = "design.json"
 patience = 3
 
-# Equivalence is proved against the frozen 115 MHz netlist
+# The revision has no synthesis of its own, so its synthesized netlist is the block's, and
+# equivalence is proved from there to the ECO layout
 [files]
-synth = "build/layout/zaffre_rda_final.v"
+synth = "build/synth/zaffre_rda.v"
 def = "build/eco_125/final.def"
 gds = "build/eco_125/final.gds"
 
@@ -23,8 +24,8 @@ sdc = ["constraints/zaffre_rda.sdc"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "the frozen netlist already holds the scan chains, which were stitched by location in its layout"
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement of the frozen layout"
 
 # The power workload runs the core clock at the revision's period
 [power]

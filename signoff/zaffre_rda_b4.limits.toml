@@ -3,10 +3,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # twice the planned 31,000 cells, which the specification gives for four banks
+cells = 31000                  # planned size, which the specification gives for four banks; the standard ratio of 1.5 makes 46,500 the ceiling
 
 [limits]
-size_ratio = 1.0               # so that 62,000 synthesized cells is the ceiling
 ir_drop_pct = 3.0              # static drop per rail
 
 [routing]

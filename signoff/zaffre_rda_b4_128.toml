@@ -5,9 +5,10 @@ name = "zaffre_rda_b4_128"
 design = "designs/zaffre_rda_b4.json"
 patience = 3
 
-# Equivalence is proved against the derivative's frozen 115 MHz netlist
+# The grade has no synthesis of its own, so its synthesized netlist is the derivative's, and
+# equivalence is proved from there to the ECO layout
 [files]
-synth = "build/b4/layout/zaffre_rda_final.v"
+synth = "build/b4/synth/zaffre_rda.v"
 def = "build/b4/eco_128/final.def"
 gds = "build/b4/eco_128/final.gds"
 
@@ -23,8 +24,8 @@ sdc = ["constraints/zaffre_rda.sdc"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "the frozen netlist already holds the scan chains, which were stitched by location in its layout"
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement of the frozen layout"
 
 # The power workload runs the core clock at the grade's period
 [power]

@@ -3,10 +3,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 56000                  # twice the revision's estimate of 28,000 logic cells, once most enable multiplexers give way to gates
+cells = 28000                  # the revision's estimate of 28,000 logic cells, once most enable multiplexers give way to gates; the standard ratio of 1.5 makes 42,000 the ceiling
 
 [limits]
-size_ratio = 1.0               # so that 56,000 synthesized cells is the ceiling
 ir_drop_pct = 3.0              # static drop per rail
 
 [routing]
