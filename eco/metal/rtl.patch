@@ -1,6 +1,6 @@
 --- a/rtl/rda_report_mux.v
 +++ b/rtl/rda_report_mux.v
-@@ -102,7 +102,9 @@
+@@ -133,7 +133,9 @@
      wire [8:0]  index = chosen_bucket ^ mix;
      wire [12:0] cell_y = {chosen_key[16:8], index[8:5]};
      wire [12:0] cell_x = {chosen_key[7:0], index[4:0]};
