@@ -46,7 +46,8 @@ Detection lanes
 Each lane is a valid/ready interface on ``core_clk``. A record is transferred
 on a rising edge where ``valid`` and ``ready`` are both high. ``valid`` may be
 raised without waiting for ``ready``, and ``data`` must hold while ``valid``
-is high and ``ready`` is low. The record formats are given in the
+is high and ``ready`` is low. ``valid`` may fall before the transfer, and the
+record is then not taken. The record formats are given in the
 specification's section on input records.
 
 ``ready`` is low during reset, during a table clear, from the second cycle

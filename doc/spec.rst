@@ -44,9 +44,9 @@ floorplan is drawn for three.
 Normal operation
 ----------------
 
-After reset the block clears its table, which takes 512 cycles, and then
-raises ``det0_ready`` and ``det1_ready``. Each lane carries three kinds of
-record: detections, configuration packets and flushes.
+After reset the block clears its table and then raises ``det0_ready`` and
+``det1_ready``. Each lane carries three kinds of record: detections,
+configuration packets and flushes.
 
 A detection is folded into the table as follows.
 
@@ -75,7 +75,9 @@ live ones and opens the lanes again.
 
 Each bank takes one record per cycle, so the block sustains two detections per
 cycle when the two lanes hit different banks, and one per cycle when both hit
-one bucket. A detection that meets no collision and no chaining has its bucket
+one bucket. Reports are written into the FIFO at one word a cycle, so records
+that confirm entries are taken at a sustained rate of up to one a cycle across
+all banks. A detection that meets no collision and no chaining has its bucket
 written by the macros' write port 9 cycles after its handshake at the pin,
 within the specification's limit of 12 cycles.
 
@@ -295,6 +297,9 @@ sequence of accepted records alone, except the choice of which records are
 dropped when records of several banks compete for the last free pool
 entries.
 
+A lane whose records go to free banks keeps one record a cycle while another
+bank stalls, unless the other lane holds an older record for the same bank.
+
 Pipeline
 --------
 
@@ -426,9 +431,12 @@ but each record holds one of its bank's 4 pool credits from issue until the
 pool has finished it, about 8 cycles. A hot defect held in the pool and fed
 by one bank is therefore served at up to 0.5 records a cycle, against one a
 cycle for a defect held in its bucket. The figure ``pool_hot_per_cycle`` of
-the testbench's ``chain`` run is the measured rate (0.500). Records of
-several banks that chain at once alternate at the pool, so the bypass seldom
-takes them and most of them walk.
+the testbench's ``chain`` run is the measured rate (0.500). A record that
+allocates holds its pool credit until the bank's acknowledgement reaches the
+pool, 16 cycles after issue, so one bank fed by both lanes allocates entries
+into empty chains at 0.25 a cycle. Records of several banks that chain at
+once alternate at the pool, so the bypass seldom takes them and most of them
+walk.
 
 Free list
 ~~~~~~~~~
@@ -464,7 +472,9 @@ is before it too, as at any edge. The block then
    with the drop counter, which is then cleared;
 4. copies the shadow registers to the live ones and opens the lanes.
 
-No entry and no link crosses a flush (DR-7).
+No entry and no link crosses a flush (DR-7). With the block idle and room in
+the report FIFO, ``det0_ready`` and ``det1_ready`` rise again 520 edges after
+the flush's handshake edge. Work still in flight lengthens the drain.
 
 The drain decision must not come from idle flags that describe the cycle of
 the flush handshake or the one before it, since a record accepted beside the
@@ -495,7 +505,8 @@ Clocks, resets and modes
                  ``core_clk``
    ============  ============================  ========  =====================
 
-The modes are ``func`` and ``shift``. Port delays count from the mean clock
+The function holds at any frequency ratio and phase of the two clocks. The
+modes are ``func`` and ``shift``. Port delays count from the mean clock
 arrival at the registers, without a virtual clock.
 
 ``core_rst_n`` and ``rpt_rst_n`` are active low and synchronous to their own
@@ -510,10 +521,14 @@ Core reset alone
 
 A core reset clears the lanes, the crossbar, the banks' pipelines and
 credits, the pool's queues and table, the report multiplexer's queues, the
-drop counter and every configuration register. Reports that were still in the
-multiplexer's queues are lost. Reports already in the FIFO are kept and are
-delivered exactly once, because the FIFO belongs to the report reset. After
-reset the table is cleared and the lanes open 512 cycles later. Of the FIFO,
+drop counter and every configuration register. A record transferred on the
+edge that first samples ``core_rst_n`` low is discarded with the reset.
+Reports that were still in the multiplexer's queues are lost. Reports already
+in the FIFO are kept and are delivered exactly once, because the FIFO belongs
+to the report reset. A core reset writes no summary word, so the reports kept
+in the FIFO are followed directly by those of the next table. After reset the
+table is cleared, and ``det0_ready`` and ``det1_ready`` rise together 514
+edges after the first edge that samples ``core_rst_n`` high. Of the FIFO,
 only the write side's acknowledgement of the report-reset handshake takes
 the core reset, which holds it low. That delays an acknowledgement, and so
 lengthens a report reset that meets a core reset, and gives the handshake a
@@ -525,9 +540,13 @@ Report reset alone
 ~~~~~~~~~~~~~~~~~~
 
 A report reset empties the FIFO and lowers ``rpt_tvalid``. Reports that were
-in the FIFO are lost, and reports behind it wait in the core. The report reset
-reaches ``core_clk`` through a synchronizer, which holds the write side, its
-pointer and its view of the read pointer at zero. The read side stays in reset
+in the FIFO are lost, and reports behind it wait in the core. The loss is up
+to 259 words, the 256 of the macros and the three that the read side holds in
+its read-data register, skid buffer and output register. A word whose
+handshake falls on the edge that first samples ``rpt_rst_n`` low has been
+transferred. The report reset reaches ``core_clk`` through a synchronizer,
+which holds the write side, its pointer and its view of the read pointer at
+zero. The read side stays in reset
 until a synchronized acknowledgement shows that the write side has been held
 in reset, however short the report reset was (DR-18). The acknowledgement is a full handshake, so a second reset during the
 first is also stretched. ``rpt_tvalid`` stays low until the read side is out
