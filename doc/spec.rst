@@ -347,11 +347,16 @@ the written entry is computed in the same stage from the result.
 
 A bank issues a record only while it holds a pool credit and a report credit,
 so a full pool queue or a full report FIFO stalls the bank queue and never the
-merge loop. Both credits are taken at issue. The report credit comes back at
-the write stage when no report is sent, else when the report multiplexer
-takes the report. The pool credit comes back at the write stage when the
-record is not sent to the pool, else from the pool (see `Overflow pool`_).
-Each bank has 4 credits of each kind, which sustain one record per cycle.
+merge loop. Both credits are taken at issue. The pool credit comes back at the
+write stage when the record is not sent to the pool, else from the pool (see
+`Overflow pool`_), a loop of four cycles for a record that stays in its bucket,
+so 4 pool credits sustain one record per cycle. The report credit comes back
+at the write stage when no report is sent, else one cycle after the report
+multiplexer pops the report into its output register. A record that reports
+therefore holds its credit for six cycles: read, merge, result, report
+register, queue write and pop. The bank spends a returning credit on the cycle
+it arrives, so 6 report credits sustain one record per cycle even when every
+record confirms its entry.
 
 Link updates from the pool enter the bank pipeline as operations of their own,
 ahead of queued records. They are read, bypassed and written like records,
@@ -469,7 +474,9 @@ is before it too, as at any edge. The block then
 2. clears the table: every bucket is written empty and the free list is
    rebuilt, in 512 cycles;
 3. writes the summary word into the report FIFO, after every earlier report,
-   with the drop counter, which is then cleared;
+   with the drop counter, which is then cleared. The step ends on the edge at
+   which the FIFO takes the word, so a full FIFO or a report reset holds the
+   lanes closed until the word is in the FIFO;
 4. copies the shadow registers to the live ones and opens the lanes.
 
 No entry and no link crosses a flush (DR-7). With the block idle and room in
@@ -892,10 +899,11 @@ Derived sizes
    report FIFO                        256 words
    lane buffer in the crossbar        8 records a lane
    bank queue                         4 records
-   pool credits, report credits       4 of each a bank
+   pool credits                       4 a bank
+   report credits                     6 a bank, 4 for the pool
    pending-link table                 4 x ``BANK_COUNT`` entries, 12 at three banks
    link-update buffer                 4 a bank
-   report queue in the multiplexer    4 words for each bank and the pool
+   report queue in the multiplexer    6 words for each bank, 4 for the pool
    table clear                        512 cycles
    =================================  =========================================
 
@@ -971,8 +979,8 @@ through a 4:1 multiplexer).
    ingress to crossbar    ``out_credit``      8 a lane, the lane buffer
    crossbar to bank       ``in_credit``       4 a bank, the bank queue
    bank to pool           ``req_credit``      4 a bank, see `Overflow pool`_
-   bank or pool to        ``rpt_credit``      4 a source, the source's queue
-   report multiplexer                         in the multiplexer
+   bank or pool to        ``rpt_credit``      6 a bank and 4 for the pool, the
+   report multiplexer                         source's queue in the multiplexer
    pool to bank, link     none                bounded by the pool credits
    updates
    =====================  ==================  ==================================
@@ -1003,9 +1011,10 @@ through a 4:1 multiplexer).
   ``clear_addr``. The pool empties its table in the same period. After reset
   a clear starts at once, without a drain or a summary.
 * ``summary_valid`` is a level that ``summary_taken`` ends. The
-  multiplexer takes the summary only with all its queues empty and no report
-  arriving in that cycle, and takes it once for each rise of
-  ``summary_valid``.
+  multiplexer loads the summary into its output register only with all its
+  queues empty and no report arriving in that cycle, and once for each rise
+  of ``summary_valid``. ``summary_taken`` is a pulse in the cycle after the
+  edge at which the FIFO takes the word from that register.
 * ``idle`` is registered in every unit, and is high when the unit holds no
   record, request, acknowledgement, link update or report, and all its
   credits are home. The flush drain ends on the first cycle in which every
