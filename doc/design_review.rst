@@ -57,8 +57,13 @@ the run table (*Zaffre-RDA runs*).
                     bank's logic.                   logic stays in the channel      first synthesis; first
                                                     (about 140 um), the queue and   placement run
                                                     confirmation at its mouths.
-   DR-11  medium    The size check let three        The locked limits set           size check of every sign-off
-                    times the planned size pass.    ``size_ratio = 1.0``.           run
+   DR-11  medium    The size check let three        The limits plan 31,000 cells    size check of every sign-off
+                    times the planned size pass.    (28,000 for the low-power       run
+                                                    revision) at the standard
+                                                    ratio of 1.5. A timing
+                                                    revision is sized by the
+                                                    synthesized netlist of the
+                                                    level that it revises.
    DR-12  medium    No check enforces the 12-cycle  The project's latency check     ``make latency``, and
                     write latency.                  times each uncontended record   ``make latency-fault`` on a
                                                     from its pin handshake to the   design with added stages
