@@ -234,6 +234,15 @@ foreach inst [concat $added $resized $moved] {
         }
     }
 }
+# Take in every net left without wires too, since a repair that took its change back may have cut them
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched [$net getName] $net
+    }
+}
 global_route -end_incremental -congestion_report_file [file join $reports round${round}_congestion.rpt]
 if {[dict size $touched] > 0} {
     foreach net [dict values $touched] {
