@@ -46,23 +46,24 @@ module rda_report_mux #(
     generate
         for (source = 0; source < SOURCES; source = source + 1) begin : gen_queue
             localparam DEPTH = (source == SOURCES - 1) ? POOL_CREDITS : BANK_CREDITS;
+            localparam INDEX_BITS = (DEPTH > 4) ? 3 : 2;
 
-            reg [WIDTH-1:0] entry [0:DEPTH-1];
-            reg [2:0]       head;
-            reg [2:0]       tail;
-            reg [3:0]       count;
+            reg [WIDTH-1:0]      entry [0:DEPTH-1];
+            reg [INDEX_BITS-1:0] head;
+            reg [INDEX_BITS-1:0] tail;
+            reg [3:0]            count;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    head  <= 3'd0;
-                    tail  <= 3'd0;
+                    head  <= {INDEX_BITS{1'b0}};
+                    tail  <= {INDEX_BITS{1'b0}};
                     count <= 4'd0;
                 end else begin
                     if (pop[source]) begin
-                        head <= (head == DEPTH - 1) ? 3'd0 : head + 3'd1;
+                        head <= (head == DEPTH - 1) ? {INDEX_BITS{1'b0}} : head + 1'b1;
                     end
                     if (src_valid[source]) begin
-                        tail <= (tail == DEPTH - 1) ? 3'd0 : tail + 3'd1;
+                        tail <= (tail == DEPTH - 1) ? {INDEX_BITS{1'b0}} : tail + 1'b1;
                     end
                     count <= count + {3'b0, src_valid[source]} - {3'b0, pop[source]};
                 end
