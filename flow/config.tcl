@@ -169,6 +169,11 @@ set clock_cell_levels {zaffre_rda_b4_lp {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 set clock_tree_cells [expr {[dict exists $clock_cell_levels $level] ? [dict get $clock_cell_levels $level] : {}}]
 
 set setup_margin 0.15
+
+# The derivative's 128 MHz grade is made by ECO on the derivative's routed layout, so the derivative's
+# own repairs aim at the grade's period: 0.15 ns at 7.81 ns is 1.04 ns at 8.70 ns
+set layout_setup_margins {zaffre_rda_b4 1.04}
+set layout_setup_margin [expr {[dict exists $layout_setup_margins $level] ? [dict get $layout_setup_margins $level] : $setup_margin}]
 set hold_margin 0.03
 set macro_hold_margin 0.10
 

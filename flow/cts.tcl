@@ -77,7 +77,7 @@ detailed_placement
 
 # Repair setup at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $layout_setup_margin
 detailed_placement
 
 # Repair hold at both corners, with a wider margin at the macros

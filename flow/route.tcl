@@ -34,7 +34,7 @@ foreach scene [sta::scenes] {
 # Repair setup on the global routes, the first wires that load the nets as the router will
 # The repairs before the tree saw only placement estimates, which left small drivers on long nets.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $layout_setup_margin
 detailed_placement
 
 # Repair hold on the global routes in both modes, with the wider margin at the macros
