@@ -2598,6 +2598,359 @@ module zaffre_rda_tb;
         pass_test();
     endtask
 
+    // Hold the report reset with the stream drained, so that the FIFO holds nothing to lose
+    task automatic hold_report_reset();
+        rpt_reset_all_lost = 1;
+        stream_cut = 1;
+        @(negedge rpt_clk);
+        rpt_rst_n = 1'b0;
+        rpt_cycles(2);
+    endtask
+
+    // End the report reset between edges
+    task automatic release_report_reset();
+        @(negedge rpt_clk);
+        rpt_rst_n = 1'b1;
+        @(posedge rpt_clk);
+    endtask
+
+    // Forget closed epochs whose summary was allowed to be lost and did not come. The summary
+    // words of two clears with no drops are equal, so a later one would be taken for it.
+    function automatic void forget_lost_summaries();
+        while (board.epochs.size() > 1 && board.skippable(board.epochs[0]) &&
+               board.epochs[0].outstanding() == 0)
+            void'(board.epochs.pop_front());
+    endfunction
+
+    // One flush whose summary cannot enter the FIFO at once, because the FIFO is full (259
+    // reports held with rpt_tready low) or its write side is held by a report reset, then a core
+    // reset. Once the lanes reopen the summary must be in the FIFO and must survive the core
+    // reset. Until then it is still in the core, where a core reset may lose it. In the release
+    // variant the stream or the report reset is let go first, so that the summary enters and the
+    // lanes reopen before the core reset.
+    task automatic summary_reset_case(int index, bit report_reset, bit let_go);
+        rda_defect defects [$];
+        int        reports_before;
+        int        summaries_before;
+        int        expected_reports;
+        int        per_bank;
+        int        delay;
+        int        length;
+        int        flush_lane;
+        int        waited;
+        bit        reopened;
+        longint    reopen_edge;
+        longint    deadline;
+        string     where;
+
+        where = report_reset ? "report reset held" : "FIFO full";
+        $display("[%0t] summary_reset: case %0d, %0s, %0s", $time, index, where,
+                 let_go ? "released before the core reset" : "core reset with the summary held");
+
+        // Set die threshold 2 from the next clear, and drain the stream
+        tready_low = 0;
+        tready_percent = 100;
+        set_register(0, 'h12, 40'd2);
+        set_register(1, 'h13, 40'd255);
+        flush(pick(2));
+        wait_lanes_empty();
+        wait_ready();
+        wait_reports();
+        rpt_cycles(20);
+        forget_lost_summaries();
+        reports_before = board.received_reports;
+        summaries_before = board.received_summaries;
+
+        // Fill the FIFO and its three read registers with 259 reports, or hold the report reset
+        expected_reports = 0;
+        if (!report_reset) begin
+            tready_low = 1;
+            rpt_cycles(2);
+            clear_used();
+            per_bank = (259 + BANK_COUNT - 1) / BANK_COUNT;
+            for (int b = 0; b < BANK_COUNT; b++) begin
+                find_spread(b, 16'd0, per_bank, 700 + index * 8 + b);
+                for (int i = 0; i < per_bank && defects.size() < 259; i++)
+                    defects.push_back(defect_at(found_x[i], found_y[i]));
+            end
+            foreach (defects[i]) begin
+                send(i % 2, defects[i].record(0, 10 + i % 50));
+                send(i % 2, defects[i].record(1, 20 + i % 50));
+            end
+            wait_lanes_empty();
+            core_cycles(300);
+            expected_reports = 259;
+            if (board.outstanding() != expected_reports)
+                fail($sformatf("%0d reports owed before the flush, 259 expected", board.outstanding()));
+            board.checkpoint();
+            $display("[%0t] summary_reset: %0d reports held with rpt_tready low", $time, board.outstanding());
+        end else begin
+            hold_report_reset();
+            core_cycles(10 + pick(30));
+
+            // Leave single-die entries for the flush to clear, with no report to wait for
+            clear_used();
+            find_spread(index % BANK_COUNT, 16'd0, 6, 740 + index);
+            for (int i = 0; i < 6; i++)
+                send(i % 2, defect_at(found_x[i], found_y[i]).record(index % 16, 30));
+            wait_lanes_empty();
+            $display("[%0t] summary_reset: report reset held across the flush", $time);
+        end
+
+        // Flush, and watch for the lanes to reopen
+        flush_lane = pick(2);
+        flush(flush_lane);
+        wait_lanes_empty();
+        deadline = flush_edge + 700;
+        while (flush_closing && core_cycle < deadline)
+            @(posedge core_clk);
+        reopened = !flush_closing;
+        reopen_edge = reopened ? flush_edge + reopen_edges[$] : -1;
+        if (reopened)
+            $display("[%0t] summary_reset: flush on lane %0d, lanes reopened %0d edges after it", $time,
+                     flush_lane, reopen_edges[$]);
+        else
+            $display("[%0t] summary_reset: flush on lane %0d, lanes still closed %0d edges after it", $time,
+                     flush_lane, core_cycle - flush_edge);
+
+        // Let the summary in, and wait for the lanes
+        if (let_go) begin
+            if (report_reset) begin
+                core_cycles(pick(60));
+                release_report_reset();
+            end else begin
+                longint words;
+                words = received_words + 1 + pick(8);
+                tready_low = 0;
+                while (received_words < words)
+                    @(posedge rpt_clk);
+                tready_low = 1;
+            end
+            waited = 0;
+            while (flush_closing) begin
+                @(posedge core_clk);
+                waited++;
+                if (waited > 2000)
+                    fail("lanes stayed closed after the summary could enter the FIFO");
+            end
+            if (!reopened) begin
+                reopened = 1;
+                reopen_edge = flush_edge + reopen_edges[$];
+                $display("[%0t] summary_reset: lanes reopened %0d edges after the flush, once released", $time,
+                         reopen_edges[$]);
+            end
+        end
+
+        // Require every word once the lanes have reopened, since the summary is then in the FIFO
+        if (reopened)
+            board.checkpoint();
+
+        // Apply a core reset 20 to 120 cycles later, for 1 to 4 edges
+        delay = 20 + pick(101);
+        length = 1 + pick(4);
+        core_cycles(delay);
+        if (reopened)
+            $display("[%0t] summary_reset: core reset for %0d edges, %0d cycles after the lanes reopened", $time,
+                     length, delay);
+        else
+            $display("[%0t] summary_reset: core reset for %0d edges, %0d cycles after the wait for the lanes",
+                     $time, length, delay);
+        pulse_core_reset(length);
+
+        // Open the stream
+        if (report_reset && !let_go) begin
+            core_cycles(10 + pick(40));
+            release_report_reset();
+        end
+        tready_low = 0;
+        tready_percent = 100;
+        waited = 0;
+        while (board.outstanding() != 0 && waited < 2000) begin
+            @(posedge rpt_clk);
+            waited++;
+        end
+        rpt_cycles(300);
+
+        // Check every report, then the summary if the lanes had reopened
+        if (board.outstanding() != 0) begin
+            if (board.received_reports - reports_before == expected_reports)
+                fail($sformatf("summary lost across the core reset after %0d reports, the lanes had reopened %0d edges after the flush",
+                               expected_reports, reopen_edge - flush_edge));
+            fail($sformatf("%0d words never came out after the core reset, first %s", board.outstanding(),
+                           board.first_outstanding()));
+        end
+        if (board.received_reports - reports_before != expected_reports)
+            fail($sformatf("%0d reports after the core reset, %0d expected",
+                           board.received_reports - reports_before, expected_reports));
+        $display("[%0t] summary_reset: case %0d, %0d reports and %0d summaries after the core reset, summary %0s",
+                 $time, index, board.received_reports - reports_before,
+                 board.received_summaries - summaries_before, reopened ? "required" : "allowed to be lost");
+        forget_lost_summaries();
+    endtask
+
+    // Flush summaries across a core reset, with a full FIFO and with the report reset held
+    task automatic test_summary_reset();
+        string only;
+        int    cases;
+        only = "";
+        cases = 6;
+        void'($value$plusargs("case=%s", only));
+        void'($value$plusargs("cases=%d", cases));
+        start_design();
+        for (int index = 0; index < cases; index++) begin
+            bit report_reset;
+            report_reset = index % 2 == 1;
+            if (only == "" || only == (report_reset ? "report_reset" : "full"))
+                summary_reset_case(index, report_reset, index % 4 >= 2);
+        end
+        pass_test();
+    endtask
+
+    // Handshakes of lane 0 over a measured burst
+    bit     burst_watch = 0;
+    longint burst_edge = 0;
+    longint burst_taken = 0;
+    longint burst_first = -1;
+    longint burst_last = -1;
+    longint burst_edges [$];
+
+    always @(posedge core_clk) begin
+        if (burst_watch) begin
+            burst_edge++;
+            if (det0_valid === 1'b1 && det0_ready === 1'b1) begin
+                if (burst_first < 0)
+                    burst_first = burst_edge;
+                burst_last = burst_edge;
+                burst_taken++;
+                burst_edges.push_back(burst_edge);
+            end
+        end
+    end
+
+    // Send one record for each cell on lane 0 at full rate, and time the handshakes from the
+    // first to the last
+    task automatic confirm_burst(rda_defect cells [$], int die, output longint span);
+        int reports_before;
+        reports_before = model.reports;
+        burst_edge = 0;
+        burst_taken = 0;
+        burst_first = -1;
+        burst_last = -1;
+        burst_edges.delete();
+        lane_gap_percent = 0;
+        @(posedge core_clk);
+        burst_watch = 1;
+        foreach (cells[i])
+            send(0, cells[i].record(die, 40 + i % 100));
+        wait_lanes_empty();
+        core_cycles(2);
+        burst_watch = 0;
+        if (burst_taken != cells.size())
+            fail($sformatf("lane 0 took %0d records of a burst of %0d", burst_taken, cells.size()));
+        if (model.reports - reports_before != cells.size())
+            fail($sformatf("%0d records of the burst confirm their entry, %0d expected",
+                           model.reports - reports_before, cells.size()));
+        span = burst_last - burst_first + 1;
+    endtask
+
+    // Cells of one bank, each seen on dies 0 and 1 with gaps, then a third die for every cell at
+    // full rate. The span runs from the first to the last handshake of the burst, so the
+    // pipeline's latency lies outside it. Two edges allow for one fall of the registered ready.
+    task automatic confirm_in_buckets(int bank, int count);
+        rda_defect cells [$];
+        longint    span;
+        clear_used();
+        find_spread(bank, 16'd0, count, 800);
+        for (int i = 0; i < count; i++)
+            cells.push_back(defect_at(found_x[i], found_y[i]));
+        lane_gap_percent = 50;
+        for (int die = 0; die < 2; die++) begin
+            foreach (cells[i])
+                send((i + die) % 2, cells[i].record(die, 20 + die));
+        end
+        wait_lanes_empty();
+        settle();
+        $display("[%0t] confirm_rate: %0d candidates in the buckets of bank %0d", $time, count, bank);
+        confirm_burst(cells, 2, span);
+        $display("[%0t] confirm_rate: bank %0d took %0d confirming records in %0d edges", $time, bank, count,
+                 span);
+        $display("FIGURE confirm_per_cycle %0.3f", real'(count) / real'(span));
+        if (span > count + 2)
+            fail($sformatf("bank took %0d confirming records in %0d edges, one a cycle allows %0d",
+                           count, span, count + 2));
+        wait_reports();
+    endtask
+
+    // The same for pool entries one hop down their chains. The pool walks every record, which
+    // takes 2h + 2 = 4 cycles at one hop, and no record can take its bypass. Records held between
+    // the pins and the pool put the first handshakes ahead of the walks, so the rate is timed
+    // over the middle half of the burst, where each handshake waits for one walk.
+    task automatic confirm_in_pool(int bank, int count);
+        rda_defect bases [$];
+        rda_defect pooled [$];
+        longint    span;
+        longint    middle_span;
+        int        middle;
+        for (int i = 0; i < count; i++) begin
+            find_colliding(bank, i, 16'd0, 2, 40000 + i * 20);
+            bases.push_back(defect_at(found_x[0], found_y[0]));
+            pooled.push_back(defect_at(found_x[1], found_y[1]));
+        end
+        lane_gap_percent = 50;
+        for (int i = 0; i < count; i++) begin
+            send(i % 2, bases[i].record(0, 10));
+            send(i % 2, pooled[i].record(0, 20));
+            send(i % 2, pooled[i].record(1, 21));
+        end
+        wait_lanes_empty();
+        settle();
+        for (int i = 0; i < count; i++) begin
+            if (model.depth_of(pooled[i].record(2, 0)) != 1)
+                fail($sformatf("pooled cell %0d is %0d hops down its chain, 1 expected", i,
+                               model.depth_of(pooled[i].record(2, 0))));
+        end
+        $display("[%0t] confirm_rate: %0d candidates one hop down the chains of bank %0d", $time, count, bank);
+        confirm_burst(pooled, 2, span);
+        middle = count / 2;
+        middle_span = burst_edges[count / 4 + middle] - burst_edges[count / 4];
+        $display("[%0t] confirm_rate: pool took %0d confirming records in %0d edges, the middle %0d in %0d edges",
+                 $time, count, span, middle, middle_span);
+        $display("FIGURE pool_confirm_per_cycle %0.3f", real'(middle) / real'(middle_span));
+        if (middle_span > middle * 4 + 2)
+            fail($sformatf("pool took %0d confirming records in %0d edges, below the walk rate of one in 4 cycles",
+                           middle, middle_span));
+        wait_reports();
+    endtask
+
+    // Bursts in which every record confirms its entry, with the report stream open
+    task automatic test_confirm_rate();
+        int    count;
+        string part;
+        count = 200;
+        part = "";
+        void'($value$plusargs("confirms=%d", count));
+        void'($value$plusargs("part=%s", part));
+        start_design();
+        set_register(0, 'h12, 40'd3);
+        set_register(1, 'h13, 40'd255);
+        flush(0);
+        wait_lanes_empty();
+        wait_ready();
+        wait_reports();
+        tready_low = 0;
+        tready_percent = 100;
+        if (part != "pool")
+            confirm_in_buckets(1, count);
+        if (part != "bank") begin
+            flush(1);
+            wait_lanes_empty();
+            wait_ready();
+            wait_reports();
+            confirm_in_pool(1, count);
+        end
+        pass_test();
+    endtask
+
     // Seed both generators from a run's seed
     function automatic void seed_random(int value);
         random_state = 32'h9e37_79b9 ^ (32'(value) * 32'h0101_0101);
@@ -2706,7 +3059,7 @@ module zaffre_rda_tb;
         void'($value$plusargs("seed=%d", seed));
         seed_random(seed);
         watchdog_cycles = (test_name == "pool_full") ? 500000 : 60000;
-        if (test_name == "flush_edges")
+        if (test_name == "flush_edges" || test_name == "summary_reset")
             watchdog_cycles = 200000;
         void'($value$plusargs("rounds=%d", rounds));
         if (test_name == "random")
@@ -2716,19 +3069,21 @@ module zaffre_rda_tb;
         $display("[%0t] %s: core clock %0.3f ns, report clock %0.1f ns, seed %0d, %0d banks", $time,
                  test_name, core_period, rpt_period, seed, BANK_COUNT);
         case (test_name)
-            "workload":     test_workload();
-            "hot_bucket":   test_hot_bucket();
-            "chain":        test_chain();
-            "pool_full":    test_pool_full();
-            "config_flush": test_config_flush();
-            "threshold":    test_threshold();
-            "boxes":        test_boxes();
-            "core_reset":   test_core_reset();
-            "rpt_reset":    test_rpt_reset();
-            "backpressure": test_backpressure();
-            "random":       test_random();
-            "flush_edges":  test_flush_edges();
-            default:        fail({"unknown test ", test_name});
+            "workload":      test_workload();
+            "hot_bucket":    test_hot_bucket();
+            "chain":         test_chain();
+            "pool_full":     test_pool_full();
+            "config_flush":  test_config_flush();
+            "threshold":     test_threshold();
+            "boxes":         test_boxes();
+            "core_reset":    test_core_reset();
+            "rpt_reset":     test_rpt_reset();
+            "backpressure":  test_backpressure();
+            "random":        test_random();
+            "flush_edges":   test_flush_edges();
+            "summary_reset": test_summary_reset();
+            "confirm_rate":  test_confirm_rate();
+            default:         fail({"unknown test ", test_name});
         endcase
     end
 
