@@ -533,7 +533,9 @@ edge that first samples ``core_rst_n`` low is discarded with the reset.
 Reports that were still in the multiplexer's queues are lost. Reports already
 in the FIFO are kept and are delivered exactly once, because the FIFO belongs
 to the report reset. A core reset writes no summary word, so the reports kept
-in the FIFO are followed directly by those of the next table. After reset the
+in the FIFO are followed directly by those of the next table. A core reset
+during a flush ends it, and a summary word that the FIFO has not yet taken is
+lost with it, while the lanes are still closed. After reset the
 table is cleared, and ``det0_ready`` and ``det1_ready`` rise together 514
 edges after the first edge that samples ``core_rst_n`` high. Of the FIFO,
 only the write side's acknowledgement of the report-reset handshake takes
