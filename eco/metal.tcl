@@ -38,7 +38,7 @@ proc report_block {label} {
     }
 }
 
-# Slack of the worst path through a pin, or none
+# Slack of the worst path through a pin
 proc slack_through {pin kind corner} {
     set paths [find_timing_paths -path_delay $kind -corner $corner -through [get_pins $pin] -group_path_count 1]
     if {[llength $paths] == 0} {
@@ -185,22 +185,67 @@ proc nearest {spares others} {
     return $best
 }
 
-# Rank pairs of spares by distance
+# Rank the ways to build the next state from spares
 # The next state is the nand2 of the inverted old one and the inverted pop, which is the old one or pop.
-# Both pop nets lie on the block's worst path (+0.683 ns). A nor2 on the pop net's and2_1 left that path
-# at +0.121 ns, the nand2 on the inverted pop's inv_2 at +0.317 ns. The nand2 goes near the register
-# and the drivers of its inputs, the inverter near the old next state's driver and the nand2. Inverters
-# of drive 2 and 4 are taken too, because the nearest group's drive-1 inverters lie under its
-# neighbours' wires.
+# The nand2 and the old one's inverter go near the register and the old next state's driver. Both pop
+# nets lie on paths near the block's worst and can run far from the register, so a spare near the pop
+# logic repeats one of them into a net of the change's own: a buffer on the inverted pop, or an
+# inverter on pop. The nand2 on the inverted pop itself, without a repeater, is tried last. Inverters of
+# drive 2 and 4 are taken too, because a group's drive-1 inverters can lie under their neighbours' wires.
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "metal: [$inst getName] has no output"
+}
+
+proc nearest_to_net {spares net skip} {
+    set best ""
+    set best_distance 1e12
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getInst]
+    }
+    foreach inst $spares {
+        if {$inst in $skip} {
+            continue
+        }
+        foreach pin $pins {
+            set length [distance $inst [list $pin]]
+            if {$length < $best_distance} {
+                set best $inst
+                set best_distance $length
+            }
+        }
+    }
+    return [list $best $best_distance]
+}
+
 set old_driver [[driver_of $old_next] getInst]
 set pairs {}
 foreach nand [free_spares sg13g2_nand2_1] {
-    set nand_cost [distance $nand [list $old_driver [$not_pop_driver getInst] $register]]
+    set nand_cost [distance $nand [list $old_driver $register]]
     foreach inverter [free_spares $inverter_masters] {
         lappend pairs [list [expr {$nand_cost + [distance $inverter [list $old_driver $nand]]}] $nand $inverter]
     }
 }
-set pairs [lrange [lsort -real -index 0 $pairs] 0 11]
+set pairs [lrange [lsort -real -index 0 $pairs] 0 3]
+set buffers [free_spares {sg13g2_buf_2 sg13g2_buf_4}]
+set repeaters {}
+set direct {}
+foreach pair $pairs {
+    lassign $pair cost nand inverter
+    lassign [nearest_to_net $buffers $not_pop_net {}] buffer stub
+    lappend repeaters [list $stub $cost $nand $inverter $buffer $not_pop_net]
+    lassign [nearest_to_net [free_spares {sg13g2_inv_2 sg13g2_inv_4}] $pop_net [list $inverter]] repeater stub
+    if {$repeater ne ""} {
+        lappend repeaters [list $stub $cost $nand $inverter $repeater $pop_net]
+    }
+    lappend direct [list [distance $nand [list [$not_pop_driver getInst]]] $cost $nand $inverter "" $not_pop_net]
+}
+set candidates [concat [lsort -real -index 0 $repeaters] $direct]
 
 # Time the released layout
 set start_spef [file join $start_dir final.spef]
@@ -212,26 +257,69 @@ set released_setup [slack_through [pin_name $data_pin] max slow]
 puts [format "metal: released, register D: setup %.3f ns at the slow corner, hold %.3f ns slow, %.3f ns fast" \
     $released_setup [slack_through [pin_name $data_pin] min slow] [slack_through [pin_name $data_pin] min fast]]
 
+# Time a routed change on its extraction: the block, and the paths through the two new inputs
+proc change_figures {nand inverter spef} {
+    extract_layout
+    write_corner_spefs $spef
+    time_extracted $spef func
+    set figures [dict create]
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq "slow"} {
+            dict set figures block_setup [worst $scene max]
+        }
+    }
+    set pop_pin [pin_name [$nand findITerm B]]
+    set old_pin [pin_name [$inverter findITerm A]]
+    dict set figures pop_setup [slack_through $pop_pin max slow]
+    dict set figures old_setup [slack_through $old_pin max slow]
+    foreach corner {slow fast} {
+        dict set figures pop_hold_$corner [slack_through $pop_pin min $corner]
+        dict set figures old_hold_$corner [slack_through $old_pin min $corner]
+    }
+    return $figures
+}
+
+# Name the first figure below its margin, or none
+proc first_miss {figures} {
+    dict for {name slack} $figures {
+        if {[string match *setup $name] && $slack < $::setup_margin || [string match *hold* $name] && $slack < 0} {
+            return [format "%s is %.3f ns" $name $slack]
+        }
+    }
+    return ""
+}
+
 # Note every cell's master and place before the change
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-# Change the logic with the nearest pair of spares whose pins the router can reach
+# Change the logic with the first way whose pins the router can reach and that meets timing
 # A spare's pin can lie under the held wires of its neighbours, and the router then finds no access
-# point. The change is then taken back, the touched nets get their wires again, and the next pair is tried.
+# point. A change is then taken back, the touched nets get their wires again, and the next way is tried.
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set chosen {}
-foreach pair $pairs {
-    lassign $pair cost nand inverter
-    puts [format "metal: trying %s and %s, %.1f um of distance" [$nand getName] [$inverter getName] $cost]
+foreach candidate $candidates {
+    lassign $candidate stub cost nand inverter repeater tap_net
+    set spares [list $nand $inverter]
+    if {$repeater ne ""} {
+        lappend spares $repeater
+        puts [format "metal: trying %s and %s, %.1f um of distance, with %s on %s, %.1f um from it" [$nand getName] \
+            [$inverter getName] $cost [$repeater getName] [$tap_net getName] $stub]
+    } else {
+        puts [format "metal: trying %s and %s, %.1f um of distance, %.1f um from the inverted pop's driver" \
+            [$nand getName] [$inverter getName] $cost $stub]
+    }
     global_route -start_incremental
 
     # Note the nets on the pins that change
     set changed_pins [list [$inverter findITerm A] [$inverter findITerm Y] \
                            [$nand findITerm A] [$nand findITerm B] [$nand findITerm Y] $data_pin]
+    if {$repeater ne ""} {
+        lappend changed_pins [$repeater findITerm A] [output_of $repeater]
+    }
     set nets_before {}
     foreach iterm $changed_pins {
         lappend nets_before [$iterm getNet]
@@ -240,7 +328,7 @@ foreach pair $pairs {
     # Free the spares' inputs from their ties
     set touched [dict create]
     set ties {}
-    foreach inst [list $nand $inverter] {
+    foreach inst $spares {
         $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
@@ -257,13 +345,22 @@ foreach pair $pairs {
     $data_pin disconnect
     set old_inverted [odb::dbNet_create $block eco_pooled_old_n]
     set next [odb::dbNet_create $block eco_pooled_next]
+    set new_nets [list $old_inverted $next]
     [$inverter findITerm A] connect $old_next
     [$inverter findITerm Y] connect $old_inverted
     [$nand findITerm A] connect $old_inverted
-    [$nand findITerm B] connect $not_pop_net
+    if {$repeater ne ""} {
+        set pop_inverted [odb::dbNet_create $block eco_pooled_pop_n]
+        lappend new_nets $pop_inverted
+        [$repeater findITerm A] connect $tap_net
+        [output_of $repeater] connect $pop_inverted
+        [$nand findITerm B] connect $pop_inverted
+    } else {
+        [$nand findITerm B] connect $tap_net
+    }
     [$nand findITerm Y] connect $next
     $data_pin connect $next
-    foreach net [list $old_next $not_pop_net $old_inverted $next] {
+    foreach net [concat [list $old_next $tap_net] $new_nets] {
         dict set touched [$net getName] $net
     }
 
@@ -320,17 +417,25 @@ foreach pair $pairs {
         $net clearSpecial
         $wire attach $net
     }
-    if {!$refused} {
+    if {$refused} {
+        set message "the router refused them: $message"
+    } else {
+        set figures [change_figures $nand $inverter [file join $metal_dir trial.spef]]
+        puts [format "metal: block setup %.3f ns, pop into D %.3f ns, old next state into D %.3f ns" \
+            [dict get $figures block_setup] [dict get $figures pop_setup] [dict get $figures old_setup]]
+        set message [first_miss $figures]
+    }
+    if {$message eq ""} {
         foreach {net wire} $taken {
             odb::dbWire_destroy $wire
         }
-        set chosen [list $nand $inverter]
+        set chosen $spares
         break
     }
 
     # Take the change back
-    puts "metal: the router refused [$nand getName] and [$inverter getName] ($message)"
-    foreach net [list $old_inverted $next] {
+    puts "metal: refused [join [lmap inst $spares {$inst getName}] {, }], since $message"
+    foreach net $new_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -341,7 +446,7 @@ foreach pair $pairs {
             $iterm connect $net
         }
     }
-    foreach net [list $old_inverted $next] {
+    foreach net $new_nets {
         odb::dbNet_destroy $net
     }
     foreach {net wire} $taken {
@@ -350,7 +455,7 @@ foreach pair $pairs {
         }
         $wire attach $net
     }
-    foreach inst [list $nand $inverter] {
+    foreach inst $spares {
         $inst setDoNotTouch 1
     }
     foreach net $ties {
@@ -358,7 +463,7 @@ foreach pair $pairs {
     }
 }
 if {$chosen eq ""} {
-    error "metal: the router reached none of the [llength $pairs] nearest pairs of spares"
+    error "metal: none of the [llength $candidates] ways was routed and met timing"
 }
 
 # Keep the used spares and the ties untouched by repair
@@ -413,15 +518,19 @@ foreach mode {shift func} {
         > [file join $reports ${mode}_hold_paths.txt]
 }
 
-# Read the new path before accepting the route
+# Read the new paths and the block before accepting the route
 set pop_pin [pin_name [$nand findITerm B]]
-set old_pin [pin_name [$inverter findITerm A]]
 set figures [dict create]
+foreach scene [sta::scenes] {
+    if {[$scene name] eq "slow"} {
+        dict set figures block_setup [worst $scene max]
+    }
+}
 dict set figures pop_setup [slack_through $pop_pin max slow]
-dict set figures old_setup [slack_through $old_pin max slow]
+dict set figures old_setup [slack_through [pin_name [$inverter findITerm A]] max slow]
 foreach corner {slow fast} {
     dict set figures pop_hold_$corner [slack_through $pop_pin min $corner]
-    dict set figures old_hold_$corner [slack_through $old_pin min $corner]
+    dict set figures old_hold_$corner [slack_through [pin_name [$inverter findITerm A]] min $corner]
 }
 puts [format "metal: revision, pop into D: setup %.3f ns at the slow corner, hold %.3f ns slow, %.3f ns fast" \
     [dict get $figures pop_setup] [dict get $figures pop_hold_slow] [dict get $figures pop_hold_fast]]
@@ -433,10 +542,21 @@ foreach corner {slow fast} {
     report_checks -path_delay min -through [get_pins $pop_pin] -corner $corner -fields {slew cap fanout} -digits 3 \
         > [file join $reports pop_hold_$corner.txt]
 }
-dict for {name slack} $figures {
-    if {[string match *setup $name] && $slack < $setup_margin || [string match *hold* $name] && $slack < 0} {
-        error [format "metal: %s is %.3f ns, so the route is refused" $name $slack]
-    }
+set miss [first_miss $figures]
+if {$miss ne ""} {
+    error "metal: $miss, so the route is refused"
 }
+
+# Frame the change for the close-up picture, 40 um around the register and the spares
+set corners {}
+foreach inst [concat $chosen [list $register]] {
+    lappend corners {*}[centre_of $inst]
+}
+set xs [lmap {x y} $corners {set x}]
+set ys [lmap {x y} $corners {set y}]
+set frame [open [file join $reports picture_area.txt] w]
+puts $frame [format "%.0f %.0f %.0f %.0f" [expr {[tcl::mathfunc::min {*}$xs] - 40}] [expr {[tcl::mathfunc::min {*}$ys] - 40}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + 40}] [expr {[tcl::mathfunc::max {*}$ys] + 40}]]
+close $frame
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "metal: accepted"

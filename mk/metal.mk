@@ -65,7 +65,6 @@ metal-masks-fault: $(LAYOUT_DIR)/final.gds eco/compare_gds.py eco/plant_base_cha
 
 # Pictures of the revision, whole and around the change, with the rerouted nets and the spares used
 # OpenROAD draws them, since the router draws none.
-METAL_PICTURE_AREA ?= 785 655 885 735
 metal-picture: $(METAL_DIR)/final.def $(METAL_DIR)/reports/rerouted.txt $(METAL_DIR)/reports/changes.txt flow/picture.tcl
 	awk '$$1 ~ /^spare_/ && !seen[$$1]++ {print $$2, $$1}' $(METAL_DIR)/reports/changes.txt > $(METAL_DIR)/reports/spares_used.txt
 	LAYOUT_DIR=$(METAL_DIR) PICTURE_STAGE=final PICTURE=$(METAL_DIR)/reports/metal.png PICTURE_WIDTH=600 \
@@ -73,7 +72,7 @@ metal-picture: $(METAL_DIR)/final.def $(METAL_DIR)/reports/rerouted.txt $(METAL_
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/picture.tcl
 	LAYOUT_DIR=$(METAL_DIR) PICTURE_STAGE=final PICTURE=$(METAL_DIR)/reports/metal_zoom.png PICTURE_WIDTH=1000 \
 	    PICTURE_MARK=$(METAL_DIR)/reports/spares_used.txt PICTURE_NETS=$(METAL_DIR)/reports/rerouted.txt \
-	    PICTURE_AREA="$(METAL_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/picture.tcl
+	    PICTURE_AREA="$$(cat $(METAL_DIR)/reports/picture_area.txt)" QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/picture.tcl
 
 # Sign-off groups that need only the patched sources
 metal-function: metal-sources

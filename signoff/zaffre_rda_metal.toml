@@ -34,7 +34,7 @@ workload = "test=workload"
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on the released block: two spare cells are rewired and only the touched nets are routed again"
+reason = "a metal-only change on the released block: three spare cells are rewired and only the touched nets are routed again"
 
 # No cell added, removed, moved or resized
 [[goal]]
