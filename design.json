@@ -64,9 +64,7 @@
       "+test=rpt_reset",
       "+test=backpressure",
       "+test=random +seed=1 +rounds=2",
-      "+test=flush_edges",
-      "+test=summary_reset",
-      "+test=confirm_rate"
+      "+test=flush_edges"
     ]
   },
   "spec": "doc/spec.rst",

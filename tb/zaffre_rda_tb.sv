@@ -1091,6 +1091,9 @@ module zaffre_rda_tb;
             end
             wait_lanes_empty();
         end
+
+        // Measure records that each confirm an entry too
+        run_confirm_rate();
         pass_test();
     endtask
 
@@ -2150,6 +2153,9 @@ module zaffre_rda_tb;
         for (int source = 0; source <= BANK_COUNT; source++)
             send_reports(source, 4, 106);
         wait_lanes_empty();
+
+        // Take flush summaries across core resets too
+        run_summary_reset_cases();
         pass_test();
     endtask
 
@@ -2790,20 +2796,25 @@ module zaffre_rda_tb;
 
     // Flush summaries across a core reset, with a full FIFO and with the report reset held
     task automatic test_summary_reset();
+        start_design();
+        run_summary_reset_cases();
+        pass_test();
+    endtask
+
+    // Flush summaries across a core reset, on a running design
+    task automatic run_summary_reset_cases();
         string only;
         int    cases;
         only = "";
         cases = 6;
         void'($value$plusargs("case=%s", only));
         void'($value$plusargs("cases=%d", cases));
-        start_design();
         for (int index = 0; index < cases; index++) begin
             bit report_reset;
             report_reset = index % 2 == 1;
             if (only == "" || only == (report_reset ? "report_reset" : "full"))
                 summary_reset_case(index, report_reset, index % 4 >= 2);
         end
-        pass_test();
     endtask
 
     // Handshakes of lane 0 over a measured burst
@@ -2924,13 +2935,19 @@ module zaffre_rda_tb;
 
     // Bursts in which every record confirms its entry, with the report stream open
     task automatic test_confirm_rate();
+        start_design();
+        run_confirm_rate();
+        pass_test();
+    endtask
+
+    // Confirm every record's entry at full rate, in buckets and then in the pool
+    task automatic run_confirm_rate();
         int    count;
         string part;
         count = 200;
         part = "";
         void'($value$plusargs("confirms=%d", count));
         void'($value$plusargs("part=%s", part));
-        start_design();
         set_register(0, 'h12, 40'd3);
         set_register(1, 'h13, 40'd255);
         flush(0);
@@ -2948,7 +2965,6 @@ module zaffre_rda_tb;
             wait_reports();
             confirm_in_pool(1, count);
         end
-        pass_test();
     endtask
 
     // Seed both generators from a run's seed
@@ -3059,7 +3075,7 @@ module zaffre_rda_tb;
         void'($value$plusargs("seed=%d", seed));
         seed_random(seed);
         watchdog_cycles = (test_name == "pool_full") ? 500000 : 60000;
-        if (test_name == "flush_edges" || test_name == "summary_reset")
+        if (test_name == "flush_edges" || test_name == "summary_reset" || test_name == "core_reset")
             watchdog_cycles = 200000;
         void'($value$plusargs("rounds=%d", rounds));
         if (test_name == "random")

@@ -86,7 +86,7 @@
          report_lanes();
      endtask
  
-@@ -1412,7 +1417,14 @@
+@@ -1415,7 +1420,14 @@
          settle();
          $display("[%0t] chain: filling the %0d free pool entries", $time, POOL_ENTRIES - model.pool_used);
          fill_pool(20, 80000);
@@ -102,7 +102,7 @@
      endtask
  
      // More chained defects in one bank than the pool holds
-@@ -1635,7 +1647,14 @@
+@@ -1638,7 +1650,14 @@
              wait_lanes_empty(400000);
              $display("[%0t] pool_full: %0d drops took %0d cycles", $time, count, core_cycle - start_edge);
          end
@@ -118,3 +118,4 @@
      endtask
  
      // Configuration that waits for a flush, and flushes amid traffic
+Only in b/tb: zaffre_rda_tb.sv.orig
