@@ -52,12 +52,17 @@ module rda_report_mux #(
             reg [INDEX_BITS-1:0] head;
             reg [INDEX_BITS-1:0] tail;
             reg [3:0]            count;
+            reg                  filled;
+
+            // Register the queue's fill flag, since the arbiter and the word select start from it
+            wire [3:0] count_next = count + {3'b0, src_valid[source]} - {3'b0, pop[source]};
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    head  <= {INDEX_BITS{1'b0}};
-                    tail  <= {INDEX_BITS{1'b0}};
-                    count <= 4'd0;
+                    head   <= {INDEX_BITS{1'b0}};
+                    tail   <= {INDEX_BITS{1'b0}};
+                    count  <= 4'd0;
+                    filled <= 1'b0;
                 end else begin
                     if (pop[source]) begin
                         head <= (head == DEPTH - 1) ? {INDEX_BITS{1'b0}} : head + 1'b1;
@@ -65,7 +70,8 @@ module rda_report_mux #(
                     if (src_valid[source]) begin
                         tail <= (tail == DEPTH - 1) ? {INDEX_BITS{1'b0}} : tail + 1'b1;
                     end
-                    count <= count + {3'b0, src_valid[source]} - {3'b0, pop[source]};
+                    count  <= count_next;
+                    filled <= count_next != 4'd0;
                 end
             end
 
@@ -76,7 +82,7 @@ module rda_report_mux #(
             end
 
             assign head_word[source] = entry[head];
-            assign waiting[source]   = count != 4'd0;
+            assign waiting[source]   = filled;
         end
     endgenerate
 
