@@ -115,11 +115,14 @@ puts "metal: register [plain_name $register] ([[$register getMaster] getName]), 
 
 # Find the nets that carry pop[BANK_COUNT] and its inverse
 # The netlist names no pop net. The credit register of the pool source takes pop[BANK_COUNT] through
-# its reset gate, a nor2 of the reset and the inverted pop, so that input is the inverted pop and its
-# inverter's input is the pop net.
+# its reset gate, a nor2 of the reset and the inverted pop, behind any buffers that repair put in, so
+# that input is the inverted pop and its inverter's input is the pop net.
 set credit [find_one "u_report_mux.src_credit\\\[$bank_count\\\]\$*" "the pool source's credit"]
 set reset_register [find_one {core_rst_pin_q$*} "the core reset register"]
 set reset_gate [[driver_of [[$credit findITerm D] getNet]] getInst]
+while {[string match sg13g2_buf_* [[$reset_gate getMaster] getName]]} {
+    set reset_gate [[driver_of [[$reset_gate findITerm A] getNet]] getInst]
+}
 if {![string match sg13g2_nor2_* [[$reset_gate getMaster] getName]]} {
     error "metal: the credit register's D comes from [[$reset_gate getMaster] getName], not a nor2"
 }
