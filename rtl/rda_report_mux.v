@@ -81,7 +81,10 @@ module rda_report_mux #(
                 end
             end
 
-            assign head_word[source] = entry[head];
+            // Read entry 0 for a pointer past the last entry, which never occurs, so that the read is defined
+            wire [INDEX_BITS-1:0] head_entry = (head < DEPTH) ? head : {INDEX_BITS{1'b0}};
+
+            assign head_word[source] = entry[head_entry];
             assign waiting[source]   = filled;
         end
     endgenerate
