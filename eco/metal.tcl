@@ -136,18 +136,24 @@ foreach iterm [$reset_gate getITerms] {
     set driver [[driver_of $net] getInst]
     if {[reaches $net $reset_register 6]} {
         puts "metal: [pin_name $iterm] is the reset, on [$net getName]"
-    } elseif {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-        set pop_net [[$driver findITerm A] getNet]
+    } else {
         set not_pop_net $net
+        if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+            set pop_net [[$driver findITerm A] getNet]
+        }
     }
 }
-if {$pop_net eq "NULL"} {
-    error "metal: the credit register's reset gate inverts no net, so pop\[$bank_count\] must be built from spare gates"
+if {$not_pop_net eq "NULL"} {
+    error "metal: both inputs of the credit register's reset gate come from the reset"
 }
-set pop_driver [driver_of $pop_net]
 set not_pop_driver [driver_of $not_pop_net]
-puts "metal: pop\[$bank_count\] is [$pop_net getName], driven by [pin_name $pop_driver] ([[[$pop_driver getInst] getMaster] getName])"
-puts "metal: its inverse is [$not_pop_net getName], driven by [pin_name $not_pop_driver] ([[[$not_pop_driver getInst] getMaster] getName])"
+puts "metal: the inverted pop\[$bank_count\] is [$not_pop_net getName], driven by [pin_name $not_pop_driver] ([[[$not_pop_driver getInst] getMaster] getName])"
+if {$pop_net ne "NULL"} {
+    set pop_driver [driver_of $pop_net]
+    puts "metal: pop\[$bank_count\] is [$pop_net getName], driven by [pin_name $pop_driver] ([[[$pop_driver getInst] getMaster] getName])"
+} else {
+    puts "metal: no net carries pop\[$bank_count\] itself, so only the inverted pop is tapped"
+}
 
 # List the unused spares of a master
 # A spare has its output free and every input on a tie cell.
@@ -242,9 +248,11 @@ foreach pair $pairs {
     lassign $pair cost nand inverter
     lassign [nearest_to_net $buffers $not_pop_net {}] buffer stub
     lappend repeaters [list $stub $cost $nand $inverter $buffer $not_pop_net]
-    lassign [nearest_to_net [free_spares {sg13g2_inv_2 sg13g2_inv_4}] $pop_net [list $inverter]] repeater stub
-    if {$repeater ne ""} {
-        lappend repeaters [list $stub $cost $nand $inverter $repeater $pop_net]
+    if {$pop_net ne "NULL"} {
+        lassign [nearest_to_net [free_spares {sg13g2_inv_2 sg13g2_inv_4}] $pop_net [list $inverter]] repeater stub
+        if {$repeater ne ""} {
+            lappend repeaters [list $stub $cost $nand $inverter $repeater $pop_net]
+        }
     }
     lappend direct [list [distance $nand [list [$not_pop_driver getInst]]] $cost $nand $inverter "" $not_pop_net]
 }
