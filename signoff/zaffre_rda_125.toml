@@ -17,9 +17,11 @@ name = "func"
 sdc = ["constraints/zaffre_rda.sdc"]
 vars = { CORE_PERIOD = "8.00" }
 
+# The shift mode takes the core period too, since the crossings' bound comes from it
 [[mode]]
 name = "shift"
 sdc = ["constraints/zaffre_rda.sdc"]
+vars = { CORE_PERIOD = "8.00" }
 
 [[inserted]]
 hold = { scan_en = 0 }
