@@ -860,9 +860,9 @@ at the fast one, because routing loads the trees below the gates unevenly
 to follows from the two classes that a spread between launch and capture
 costs most. A spread S takes at most S, less the derivative's own spread of
 0.115 ns, from the slack that the derivative keeps. On the routed derivative
-the bank merge loop kept +0.879 ns and the SRAM read +0.983 ns at 8.70 ns,
-and each must keep the 0.37 ns that the pipelining of the RTL for 8.33 ns
-leaves at 8.70 ns. The merge loop therefore bounds the spread at
+of release 2.0 the bank merge loop kept +0.879 ns and the SRAM read
++0.983 ns at 8.70 ns, and each must keep the 0.37 ns that the pipelining of
+the RTL for 8.33 ns leaves at 8.70 ns. The merge loop therefore bounds the spread at
 0.115 + 0.879 - 0.37 = 0.62 ns at the slow corner, and the SRAM read at
 0.73 ns. At the fast corner the spread costs hold cells, which the repair
 adds. The macros' clock pins keep their 0.42 ns lead over the read-data

@@ -252,9 +252,12 @@ The RTL was first frozen at commit ``9f37a5b`` with ``BANK_COUNT`` = 3,
 macros, a die of 1,590.72 x 2,536.38 um (4.035 mm2) and a core of
 1,570.56 x 2,513.70 um (3.948 mm2), as measured by the sign-off run
 ``signoff_full``. It was frozen again at commit ``be6f339`` for release 1.1,
-the last commit that changes ``../rtl/``, with 35,283 synthesized cells and the
-same registers, macros, outline, macro placement and pins
-(``release_1_1``).
+with 35,283 synthesized cells and the same registers, macros, outline, macro
+placement and pins (``release_1_1``). The repairs of the flush summary and the
+report credits changed it from commit ``fe7de74`` to ``89904a1``, the last
+commit that changes ``../rtl/``, with the same macros, outline, macro
+placement and pins (*Flush summary and report credits repaired, every level
+laid out again*).
 
 An RTL change after freeze needs a reason from a report, a review finding or
 a failing test, and is listed below with that reason. The 120 MHz and
@@ -282,6 +285,22 @@ whose script is ``../eco/eco_round.tcl``.
                 lanes an edge later, and the flush      registers before any register, so the
                 hold register goes.                     integrator could not budget them
                                                         (release 1.0's README, open items).
+   ``fe7de74``  The summary is taken on the edge at     A core reset lost the summary of a
+                which the FIFO takes it from the        flush whose lanes had reopened while
+                multiplexer's output register. A bank   the word waited for a full FIFO, and a
+                spends a returning report credit at     bank whose every record confirmed an
+                once and has 6 report credits, and its  entry took four records in seven
+                report queue 6 entries.                 cycles (``core_reset`` and
+                                                        ``hot_bucket`` fail on the earlier
+                                                        RTL).
+   ``fa6df09``  Report queue pointers are as wide as    Sign-off's RTL comparison found the
+                their queue needs.                      248 bits of the pool's queue different
+                                                        from the synthesized netlist.
+   ``6142586``  Each report queue has a registered      The multiplexer's path from a count
+                fill flag.                              through the arbiter was the
+                                                        derivative's worst at 7.81 ns.
+   ``89904a1``  A queue's read past its last entry      Equivalence of the netlists to the RTL
+                takes entry 0.                          ended inconclusive on the report word.
    ===========  ======================================  ======================================
 
 Clock report figures
