@@ -120,6 +120,21 @@ tree is built.
    ``release_4_0``,         SIGNOFF PASS,    +0.582   0        +0.074           1,713 [3]_  0      4.514
    low-power                clean clone
    revision
+   ``report_path_repair``   SIGNOFF PASS     +0.907   0        +0.044           3,676 [3]_  0      3.948
+   ``report_path_repair``,  SIGNOFF OPEN     +0.537   0        +0.044           none [4]_   0      3.948
+   120 MHz                  8.33 ns [13]_
+   ``report_path_repair``,  SIGNOFF OPEN     +0.207   0        +0.044           none [4]_   0      3.948
+   125 MHz                  8.00 ns [13]_
+   ``report_path_repair``,  SIGNOFF PASS     +0.899   0        +0.044           none [14]_  0      3.948
+   metal-only
+   revision
+   ``report_path_repair``,  SIGNOFF PASS     +0.146   0        +0.057           12,108      0      4.742
+   four banks                                                                   [3]_
+   ``report_path_repair``,  SIGNOFF OPEN     -0.165   -0.412   +0.057           none [15]_  0      4.742
+   128 MHz grade            at 7.81 ns
+   ``report_path_repair``,  SIGNOFF PASS     +1.190   0        +0.058           1,450 [3]_  0      4.514
+   low-power
+   revision
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -142,6 +157,12 @@ tree is built.
 .. [11] Incremental route of the 30 nets on the 14 resized cells.
 .. [12] Incremental route of the 6 nets on the two rewired spare cells, with
    every other net's wiring held.
+.. [13] The ECO round changed no instance, so two items that sign-off cannot
+   judge for an unchanged ECO layout stay in ``signoff/pending``.
+.. [14] Route of the 8 nets on the three rewired spare cells, with every
+   other net's wiring held.
+.. [15] Incremental route of the nets on the 15 resized cells; the grade
+   misses setup, which stands in ``signoff/pending``.
 
 The overflow of ``route_b4_lp`` in release 3.1 comes from the global route
 that ``make lp-congestion`` runs on the routed layout, since the flow's first
@@ -184,7 +205,10 @@ build of release 3.1. On commit ``fa4f7ac``, which adds the metal-only
 revision's lock, design and bench on the patched copies (``metal-function``,
 28 s) and the released bench on the patched RTL (``metal-released-bench``,
 85 s), 27 steps passed with own times that add up to 792 s (13.2 minutes),
-beside the clean build of release 4.0.
+beside the clean build of release 4.0. On commit ``91c6ccb``, with the
+repaired RTL and the summary and confirm-rate tests, the 27 steps passed with
+own times that add up to 712 s (11.9 minutes), beside the sign-off runs of
+``report_path_repair``.
 
 .. table:: CI steps on commit ``0e2a1cf``, seconds
 
