@@ -57,15 +57,17 @@ set clock_gate_master sg13g2_slgcp_1
 # Synthesis splits each enabled set into gates of eight bits at most, one gate for each leaf of the
 # tree. The low-power level joins the gates of one enable into gates of up to 32 bits, with a tree below
 # each, so that fewer gates load the free tree, and after global placement deals each enable's registers
-# out to its gates by place. Zero leaves the gates as synthesized.
-set gate_group_levels {zaffre_rda_b4_lp 32}
+# out to its gates by place. The derivative's configuration gates are dealt out by place the same way:
+# one gate of 640 origin bits, from the edge of their 0.8 mm square, gave them a tree of its own five
+# levels deep, which clocked them 0.17 ns after the free registers. Zero leaves the gates as synthesized.
+set gate_group_levels {zaffre_rda_b4_lp 32 zaffre_rda_b4 32}
 set gate_group_bits [expr {[dict exists $gate_group_levels $level] ? [dict get $gate_group_levels $level] : 0}]
 
 # Reach of a gate's group
 # Where an enable's registers lie farther apart than this, its group is halved by place until each part
 # lies within the reach or would fall below the least bits a gate. A far-flung group needs a deep tree
 # below its gate, which the tree builder balances against the free tree only on average.
-set gate_reach_levels {zaffre_rda_b4_lp {200 16}}
+set gate_reach_levels {zaffre_rda_b4_lp {200 16} zaffre_rda_b4 {200 16}}
 lassign [expr {[dict exists $gate_reach_levels $level] ? [dict get $gate_reach_levels $level] : {0 0}}] \
     gate_reach gate_least_bits
 
@@ -160,6 +162,13 @@ set repair_cap_margin 20
 # Clock trees and repair
 set clock_cluster_size 8
 set clock_skew_limit 0.15
+
+# Registers clocked ahead of the free ones, by level: name pattern and lead in ns
+# At four banks the lane paths of the 128 MHz grade start at the live origin registers, which capture only
+# the one-gate copy from the shadow origins. An earlier clock there moves slack from that copy onto the
+# lane paths. The tree builds the lead as skew, as it does the macros'.
+set early_register_levels {zaffre_rda_b4 {u_config.live_origin_bank* 0.20}}
+set early_registers [expr {[dict exists $early_register_levels $level] ? [dict get $early_register_levels $level] : {}}]
 set macro_clock_lead 0.42
 
 # Clock tree cells

@@ -38,6 +38,13 @@ puts "cts: [llength $macro_clock_pins] macro clock pins"
 # macro pins are fed early. The tree builds a pin latency as skew and then removes the latency.
 set_clock_latency -$macro_clock_lead $macro_clock_pins
 
+# Clock the level's early registers ahead of the rest by their lead
+foreach {pattern lead} $early_registers {
+    set early_pins [get_pins -of_objects [get_cells $pattern] -filter "is_clock==1"]
+    puts "cts: [llength $early_pins] register clock pins of $pattern clocked $lead ns early"
+    set_clock_latency -$lead $early_pins
+}
+
 # Build both trees within the kit's fanout limit
 set tree_options {}
 if {[llength $clock_tree_cells]} {
