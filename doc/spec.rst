@@ -744,30 +744,51 @@ The four-bank derivative gets a 128 MHz grade (7.81 ns, 256 million
 detections a second at two a cycle) by the same ECO rules, from its own
 frozen, routed 115 MHz database. The lane budgets are 65% of 7.81 ns
 (5.08 ns), and the locked setup uncertainty of 0.261 ns is above 3% of the
-period. The grade is bounded by the registered read of the SRAMs, because an
-ECO can size and buffer the path after the macro but cannot change the
-macro's clock-to-output time or the frozen clock tree.
+period. An ECO can size and buffer logic but cannot change the macros'
+clock-to-output time or the frozen clock tree, so the derivative's layout
+is built for the grade:
 
-.. table:: Clock to read data of the macros at the routed derivative's clock slews (36.4 to 83.5 ps) and read loads (3.6 to 47.3 fF), ns (``make ceiling-b4``)
+* Its repairs after the clock tree and after routing aim at 1.04 ns of
+  setup slack at 8.70 ns, which is the round's margin of 0.15 ns at
+  7.81 ns.
+* Its global placement weights nets by timing.
+* Its configuration gates are dealt out by place, as in the low-power
+  revision (*Low-power revision of the four-bank derivative*), so that no
+  gate drives a tree that spans the origin table. The 17 gates of the
+  synthesized netlist become 67.
+* The 640 live origin registers are clocked 0.20 ns ahead of the free
+  registers, which the tree builds as skew. They start the lane paths and
+  capture only the one-gate copy from the shadow origins, so the lead moves
+  slack from that copy onto the lane paths.
+
+On the delivered derivative (run ``b4_origin_clock``) the register clock
+arrivals spread over 0.398 ns at the slow corner, 0.20 ns of it the origin
+lead, and the registers behind gates arrive 0.005 ns before the free ones
+on average. The grade is bounded by the lane paths from the lane pin
+registers to the first lane stage, which keep +0.084 ns after the round,
+below the round's margin of 0.15 ns. The bank reads keep +0.226 ns.
+
+.. table:: Clock to read data of the macros at the routed derivative's clock slews (43.3 to 87.8 ps) and read loads (3.9 to 48.3 fF), ns (``make ceiling-b4``)
 
    =========================  ==========  =============  =============  =============
    macro                      read port   slow           typical        fast
    =========================  ==========  =============  =============  =============
-   bank and pool, 512x32      A           6.46 to 6.65   3.85 to 3.97   2.36 to 2.43
+   bank and pool, 512x32      A           6.47 to 6.66   3.86 to 3.97   2.37 to 2.44
    two-port
-   free list, 512x16          A           6.20 to 6.35   3.72 to 3.80   2.29 to 2.34
+   free list, 512x16          A           6.17 to 6.35   3.70 to 3.80   2.28 to 2.34
    single-port
-   report FIFO, 256x32        B           5.18 to 5.38   3.00 to 3.12   1.89 to 1.96
+   report FIFO, 256x32        B           5.18 to 5.39   3.00 to 3.13   1.89 to 1.96
    two-port                   (rpt_clk)
    =========================  ==========  =============  =============  =============
 
-The table and the ceiling figures below are printed by ``make ceiling-b4``,
-which times every SRAM read of the derivative's routed database of release 2.0
-(``build/b4/layout/final.odb``, DEF ``334f0144`` of run ``route_b4``) in func
-mode on its slow extraction at 8.70 ns, looks the reads up in the macro
-views, and writes the table to ``build/b4/ceiling/ceiling.txt``. The figures
-at 7.81 ns come from the same target with ``CEILING_PERIOD=7.81``, and those
-after the grade's round with ``CEILING_LAYOUT=build/b4/eco_128`` as well.
+The table and the figures below are printed by ``make ceiling-b4``, which
+times every SRAM read of the derivative's routed database
+(``build/b4/layout/final.odb``, DEF ``97ec1fc1`` of run
+``b4_origin_clock``) in func mode on its slow extraction at 8.70 ns, looks
+the reads up in the macro views, and writes the table to
+``build/b4/ceiling/ceiling.txt``. The figures at 7.81 ns come from the same
+target with ``CEILING_PERIOD=7.81``, and those after the grade's round with
+``CEILING_LAYOUT=build/b4/eco_128`` as well.
 
 The table gives the macros' Liberty tables (``cell_rise`` and ``cell_fall``
 of the read data against the read clock) at the slews and loads of the slow
@@ -775,31 +796,26 @@ extraction. The typical and fast columns are read at the same slews and
 loads, so they are estimates, since only the slow and fast corners are
 extracted. With the 5% late derate on the launch clock, the macro and the
 data, and the 5% early derate on the capture clock, a bank read counts as
-6.90 to 6.98 ns at the slow corner. The clock tree feeds the macros' clock
-pins about 0.39 ns before the read-data registers, and after the derates and
-the pessimism removal a read gains 0.22 to 0.41 ns from it.
+6.91 to 6.99 ns at the slow corner. The clock tree feeds the macros' clock
+pins 0.33 to 0.47 ns before the read-data registers, and after the derates
+and the pessimism removal a read gains 0.21 to 0.38 ns from it.
 
 A read reaches zero slack at the period that equals the macro's clock
 arrival, the derated access time, the delay of the wire and any buffer to
 the register, the register's setup and the 0.261 ns uncertainty, less the
-register's clock arrival and the pessimism removal. Timed so at 8.70 ns
-(``make ceiling-b4``), the worst bank read (``gen_bank[0].u_mem_lo``, 1.540
-+ 6.941 + 0.371 + 0.424 + 0.261 - 1.749 - 0.071 ns) reaches zero at
-7.72 ns, the worst pool read at 7.48 ns and the free-list read at 7.26 ns.
-At 7.81 ns they keep +0.09, +0.33 and +0.55 ns before any ECO. The bank read
-loses 0.36 ns in a ``buf_1`` between the pin and the register, and read bits
-wired straight to their register reach zero at 6.92 to 7.33 ns, which is the
-ceiling that an ECO on this tree can approach. The report FIFO reads on
-``rpt_clk`` and does not bound the core clock. After the grade's round,
-which sized that buffer, the worst bank read (bank 0's ``read_data[1]``,
-through a ``buf_1`` of its own) keeps +0.178 ns at 7.81 ns on the round's
-database (``eco_b4_128``, DEF ``0bed9bff``), so 7.81 ns is the fastest round
-grade whose bank read keeps the ECO's setup margin of 0.15 ns.
+register's clock arrival and the pessimism removal. Timed so at 8.70 ns,
+the worst bank read (``gen_bank[2].u_mem_hi``, 1.731 + 6.918 + 0.304 +
+0.388 + 0.261 - 1.933 - 0.086 ns) reaches zero at 7.58 ns, the worst pool
+read at 7.46 ns and the free-list read at 7.16 ns. At 7.81 ns they keep
++0.23, +0.35 and +0.65 ns before any ECO, and the round leaves the bank read
+at +0.226 ns. Read bits wired straight to their register reach zero at 6.90
+to 7.33 ns, which is the ceiling that an ECO on this tree can approach. The
+report FIFO reads on ``rpt_clk`` and does not bound the core clock.
 
 The macro views require a high pulse of at least 0.40 ns on the clock at
 the slow corner (0.21 ns typical, 0.12 ns fast) and give no low-pulse limit
 and no minimum period. At 7.81 ns the narrowest high pulse at a macro clock
-pin is 3.86 ns.
+pin is 3.85 ns.
 
 Low-power revision of the four-bank derivative
 ----------------------------------------------
@@ -856,15 +872,17 @@ against the free ones, with the flow's ``clock_skew_limit`` of 0.15 ns as its
 aim. It meets that aim on average only. In the closure run of release 3.1 the
 register clock arrivals spread over 0.218 ns at the slow corner and 0.134 ns
 at the fast one, because routing loads the trees below the gates unevenly
-(*Floorplan of the low-power revision*). The bound that the revision is held
-to follows from the two classes that a spread between launch and capture
-costs most. A spread S takes at most S, less the derivative's own spread of
-0.115 ns, from the slack that the derivative keeps. On the routed derivative
-of release 2.0 the bank merge loop kept +0.879 ns and the SRAM read
-+0.983 ns at 8.70 ns, and each must keep the 0.37 ns that the pipelining of
-the RTL for 8.33 ns leaves at 8.70 ns. The merge loop therefore bounds the spread at
-0.115 + 0.879 - 0.37 = 0.62 ns at the slow corner, and the SRAM read at
-0.73 ns. At the fast corner the spread costs hold cells, which the repair
+(*Floorplan of the low-power revision*). The revision is
+held to a spread of 0.62 ns at the slow corner (LP-6 in *Zaffre-RDA design
+review*). The bound follows from the two classes that a spread between
+launch and capture costs most. A spread S takes at most S, less the
+derivative's own spread, from the slack that the derivative keeps, and the
+bank merge loop and the SRAM read must each keep the 0.37 ns that the
+pipelining of the RTL for 8.33 ns leaves at 8.70 ns. On the delivered
+derivative (run ``b4_origin_clock``) the register arrivals spread over
+0.398 ns, and the merge loop keeps +1.218 ns and the SRAM read +1.117 ns at
+8.70 ns, which would allow 1.25 and 1.15 ns, so the bound of 0.62 ns is the
+tighter one and stands. At the fast corner the spread costs hold cells, which the repair
 adds. The macros' clock pins keep their 0.42 ns lead over the read-data
 registers.
 

@@ -135,6 +135,10 @@ tree is built.
    ``report_path_repair``,  SIGNOFF PASS     +1.190   0        +0.058           1,450 [3]_  0      4.514
    low-power
    revision
+   ``b4_origin_clock``,     SIGNOFF PASS     +0.930   0        +0.062           12,010      0      4.742
+   four banks                                                                   [3]_
+   ``b4_origin_clock``,     SIGNOFF PASS     +0.084   0        +0.063           none [16]_  0      4.742
+   128 MHz grade            at 7.81 ns
    =======================  ===============  =======  =======  ===============  ==========  =====  ==============
 
 .. [1] Tracks, from a scratch global route with 30% of every layer held back;
@@ -163,6 +167,7 @@ tree is built.
    other net's wiring held.
 .. [15] Incremental route of the nets on the 15 resized cells; the grade
    misses setup, which stands in ``signoff/pending``.
+.. [16] Incremental route of the nets on the 19 resized cells.
 
 The overflow of ``route_b4_lp`` in release 3.1 comes from the global route
 that ``make lp-congestion`` runs on the routed layout, since the flow's first

@@ -62,39 +62,39 @@ zaffre_rda_b4,bench_hot_bucket_per_cycle,1
 zaffre_rda_b4,bench_pool_confirm_per_cycle,0.25
 zaffre_rda_b4,bench_pool_hot_per_cycle,0.5
 zaffre_rda_b4,bench_random_accepted_per_cycle,0.23
-zaffre_rda_b4,cell_area_um2,1.08814e+06
+zaffre_rda_b4,cell_area_um2,1.08869e+06
 zaffre_rda_b4,core_area_um2,4.74187e+06
 zaffre_rda_b4,die_area_um2,4.83691e+06
 zaffre_rda_b4,excepted_endpoints,80
 zaffre_rda_b4,exceptions,9
-zaffre_rda_b4,hold_slack_ns,0.057155
+zaffre_rda_b4,hold_slack_ns,0.062017
 zaffre_rda_b4,max_delays_ns,7.83
 zaffre_rda_b4,period_ns,8.7
-zaffre_rda_b4,power_mw,85.3761
-zaffre_rda_b4,setup_slack_ns,0.145565
+zaffre_rda_b4,power_mw,86.8935
+zaffre_rda_b4,setup_slack_ns,0.930068
 zaffre_rda_b4,synth_cells,44360
-zaffre_rda_b4,timed_endpoints,42408
-zaffre_rda_b4,wire_length_um,4.74049e+06
+zaffre_rda_b4,timed_endpoints,42508
+zaffre_rda_b4,wire_length_um,4.74547e+06
 zaffre_rda_b4_128,bench_confirm_per_cycle,1
 zaffre_rda_b4_128,bench_detections_per_cycle,2
 zaffre_rda_b4_128,bench_hot_bucket_per_cycle,1
 zaffre_rda_b4_128,bench_pool_confirm_per_cycle,0.25
 zaffre_rda_b4_128,bench_pool_hot_per_cycle,0.5
 zaffre_rda_b4_128,bench_random_accepted_per_cycle,0.23
-zaffre_rda_b4_128,cell_area_um2,1.08822e+06
+zaffre_rda_b4_128,cell_area_um2,1.08871e+06
 zaffre_rda_b4_128,core_area_um2,4.74187e+06
 zaffre_rda_b4_128,die_area_um2,4.83691e+06
-zaffre_rda_b4_128,eco_changed_share,0.000252228
+zaffre_rda_b4_128,eco_changed_share,0.000320448
 zaffre_rda_b4_128,excepted_endpoints,80
 zaffre_rda_b4_128,exceptions,9
-zaffre_rda_b4_128,hold_slack_ns,0.05659
+zaffre_rda_b4_128,hold_slack_ns,0.063039
 zaffre_rda_b4_128,max_delays_ns,7.02
 zaffre_rda_b4_128,period_ns,7.81
-zaffre_rda_b4_128,power_mw,94.8754
-zaffre_rda_b4_128,setup_slack_ns,-0.164714
+zaffre_rda_b4_128,power_mw,96.5752
+zaffre_rda_b4_128,setup_slack_ns,0.084301
 zaffre_rda_b4_128,synth_cells,44360
-zaffre_rda_b4_128,timed_endpoints,42408
-zaffre_rda_b4_128,wire_length_um,4.72503e+06
+zaffre_rda_b4_128,timed_endpoints,42508
+zaffre_rda_b4_128,wire_length_um,4.73771e+06
 zaffre_rda_b4_lp,bench_confirm_per_cycle,1
 zaffre_rda_b4_lp,bench_detections_per_cycle,2
 zaffre_rda_b4_lp,bench_hot_bucket_per_cycle,1
