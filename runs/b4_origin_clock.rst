@@ -100,7 +100,11 @@ gates and 217 more tree cells. Sequential power stayed at 45.3 mW, and the
 combinational logic and the SRAMs rose by 0.1 mW each. Shift setup fell by
 0.110 ns on the report FIFO's request crossing, whose register reaches its
 synchronizer 0.08 ns later on the new placement, with 0.03 ns more setup
-time at the synchronizer.
+time at the synchronizer. The cell area rose by 550 um2 (0.05%): the layout
+has the 50 added gates and more clock-tree and repair cells, and 1,001 fewer
+``buf_1`` and 70 fewer delay cells from hold repair. The port skew of
+``core_clk`` rose from 0.102 to 0.121 ns, since the port registers hang on
+the free tree, whose spread rose from 0.244 to 0.273 ns.
 
 The grade's round started at +0.037 ns at 7.81 ns with four lane endpoints
 and two of the report multiplexer inside the round's margin, resized 19 cells
