@@ -120,7 +120,7 @@ with hold at the fast corner 0.021 ns low there:
 The parasitics are equal, so the difference lies in the views' constraints.
 It grows as the period falls (0.009 ns of fast hold at 8.70 ns, 0.021 ns at
 8.00 ns), which was seen but not traced. ``make integration-tables`` then
-rewrote the latency and port tables of ``doc/integration.rst`` from the
+rewrote the latency and port tables of *Zaffre-RDA integration notes* from the
 views of the 115 MHz block.
 
 CI

@@ -165,7 +165,7 @@ Figures
 The revision meets its power goal of at most 75 mW with 26 mW to spare and
 its die goal of at most 4.80 mm2. Its setup slack is lower than the
 derivative's because its power recovery spends the slack above 0.37 ns on
-smaller cells (``runs/floorplan_b4_lp.rst``), and its skew is wider because
+smaller cells (*Floorplan of the low-power revision*), and its skew is wider because
 of the trees below its 290 gates.
 
 Not run
