@@ -89,8 +89,8 @@ Results
    grade setup at 7.81 ns        -0.165 ns, 4 endpoints    +0.084 ns
    grade hold, fast corner       +0.057 ns                 +0.063 ns
    grade shift setup             +5.929 ns                 +5.820 ns
-   grade round                   15 cells resized, 7 of    19 cells resized, none
-                                 them moved                moved (0.03%)
+   grade round                   15 cells resized, 7 of    19 cells resized, 10 of
+                                 them moved                them moved (0.03%)
    grade power at the workload   94.9 mW                   96.6 mW
    grade DEF                     ``87f9e012``              ``9d29f16f``
    ============================  ========================  ========================
@@ -124,7 +124,12 @@ Sign-off gave::
 
 The frozen check of the grade found no change to the ports, clock tree,
 logic, pins, pin order or outline, and its changed share is 0.032% against
-5%. ``check-handoff`` found 0 misses on the views of both levels, and the
+5%. It counts 19 cells resized and 10 moved, and all ten moved cells are
+among the resized ones: nine moved by up to two rows and 29 um across, and
+``rebuffer77572`` (``inv_2`` to ``inv_4``) by 24 rows and 47 um across. The
+round's own summary and the project's ECO check count a cell as moved only
+when it keeps its master, so they print no moved cell; each resized cell
+counts once in the share. ``check-handoff`` found 0 misses on the views of both levels, and the
 derivative's own checks (``make checks-b4``) and the lane register check of
 both layouts passed. The derivative's spare cells are 486 of its 59,292
 standard cells (0.82%). No script or patch of an earlier round was retired,
